@@ -1,0 +1,292 @@
+Strawberry-MAU specification
+============================
+
+Strawberry-MAU is one match-action stage of a switch pipeline. Each cycle it can accept a 512-bit header vector of 32 containers of 16 bits, look the vector up in up to four logical tables held in twelve exact-match banks, read action data and one VLIW instruction word, and let ``NUM_ALUS`` 16-bit ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass, so the vector goes round the stage twice. The block is built in ASAP7 for a 1.0 GHz clock, implemented flat, and laid out in two outlines (revision A, and revision B, which is 5% shorter). The chip holds 64 instances, four pipelines of 16 stages.
+
+The behaviour seen at the ports and registers is given in the Strawberry-MAU interface specification. This document gives the function, the pipeline and the implementation.
+
+Function
+--------
+
+Containers and bytes
+~~~~~~~~~~~~~~~~~~~~
+
+Container ``c`` (0 to 31) is bits ``16c+15`` to ``16c`` of the vector. Byte ``i`` (0 to 63) is bits ``8i+7`` to ``8i``.
+
+Passes
+~~~~~~
+
+A vector makes one pass through the stage, or two when a second-pass table applies to it. The input of the first pass is the vector as received. The input of the second pass is the output of the first. In each pass:
+
+1. Key ``k`` (0 or 1) of pass ``p`` is built from the pass input by the key select register ``KEY_SELECT[p][k]``: key byte ``j`` (0 to 4, bits ``8j+7`` to ``8j`` of the 40-bit key) is vector byte ``SEL_j``.
+2. Every exact-match bank is read at the address given by its hash of its owner's key, and compared.
+3. The tables of this pass that apply are resolved: each hits or misses.
+4. The instruction word and the action-data banks are read.
+5. Each ALU computes its result, and the containers in the predication mask are written.
+
+Tables
+~~~~~~
+
+Table ``t`` (0 to 3) belongs to pass ``PASS`` (first or second) and uses key ``KEY``. A table applies to a vector in a pass when it is enabled, belongs to that pass, and its predicate holds. The predicate names a table ``j`` with two bits:
+
+========== ========== =================================================
+ON_HIT     ON_MISS    table applies when
+========== ========== =================================================
+0          0          always
+1          0          table ``j`` applied in the first pass and hit
+0          1          table ``j`` applied in the first pass and missed
+1          1          table ``j`` applied in the first pass
+========== ========== =================================================
+
+Results of the first pass are the only results that a predicate reads. A predicate with either bit set is therefore false in the first pass, and false in the second pass when table ``j`` did not apply in the first.
+
+Bank ownership
+~~~~~~~~~~~~~~
+
+The owner of exact-match bank ``b`` in pass ``p`` is the lowest-numbered enabled table of pass ``p`` whose ``EM_BANKS`` contains ``b``. The bank is hashed and compared with the owner's key, and its result counts only for the owner. A bank with no owner is not read. Ownership depends only on configuration, not on predicates.
+
+The owner of action-data bank ``b`` in a pass is the lowest-numbered table that applies in that pass and whose ``AD_BANKS`` contains ``b``. The bank is read at the owner's action-data row, or at row 0 when it has no owner.
+
+Hash
+~~~~
+
+Bank ``b`` forms ``x = key ^ SEED[b]`` (40 bits) and reads row ``h`` (8 bits), where ``h[i] = x[i] ^ x[i+8] ^ x[i+16] ^ x[i+24] ^ x[i+32]``.
+
+Exact-match word
+~~~~~~~~~~~~~~~~
+
+============ ========= ===========================================
+bits         field     meaning
+============ ========= ===========================================
+63           VALID     entry is valid
+62:23        KEY       40-bit key
+22:17        CODE      action code (instruction address)
+16:9         ROW       action-data row
+8:0          reserved  stored and read back, no effect
+============ ========= ===========================================
+
+Bank ``b`` hits when the word at its hash row has ``VALID`` set and ``KEY`` equal to the owner's key. A table hits when any bank that it owns hits. The lowest-numbered hitting bank wins and supplies the table's ``CODE``, ``ROW``, bank number and hash row.
+
+Resolution
+~~~~~~~~~~
+
+For each table that applies in a pass, the table's code is the winning entry's ``CODE`` on a hit, and ``MISS_CODE`` on a miss. Its mask is ``HIT_MASK`` on a hit and ``MISS_MASK`` on a miss. Its action-data row is the winning entry's ``ROW`` on a hit and ``MISS_ROW`` on a miss.
+
+The instruction address of the pass is the OR of the codes of all tables that apply in it. The predication mask is the OR of their masks. With no table applying, the address is 0 and the mask is 0. Tables that share a pass are meant to take codes in disjoint address bits, so that the word stored at each combination holds the slots of every table in it. The hardware ORs the codes whatever they are.
+
+A vector takes the second pass when at least one enabled second-pass table applies to it, judged with the first pass's results.
+
+Instruction word and ALUs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The instruction memory holds 64 words of 256 bits. Slot ``c`` (bits ``8c+7`` to ``8c``) drives ALU ``c``:
+
+======== ========= ====================================================
+bits     field     meaning
+======== ========= ====================================================
+7:4      OP        operation
+3        BSRC      0: operand B is the action-data field of container c;
+                   1: operand B is container ``D[4:0]`` of the pass input,
+                   where ``D`` is that field
+2:0      reserved  no effect
+======== ========= ====================================================
+
+Action-data bank ``b`` (0 to 7) holds, in each 64-bit row, the fields of containers ``4b`` to ``4b+3``: the field of container ``4b+f`` is bits ``16f+15`` to ``16f``.
+
+Operand A is container ``c`` of the pass input. All arithmetic is unsigned and 16 bits wide.
+
+==== ====== =====================================
+OP   name   result
+==== ====== =====================================
+0    NOP    A
+1    SET    B
+2    ADD    (A + B) mod 2^16
+3    SUB    (A - B) mod 2^16
+4    ADDS   min(A + B, 65535)
+5    SUBS   max(A - B, 0)
+6    AND    A & B
+7    OR     A | B
+8    XOR    A ^ B
+9    SHL    (A << B[3:0]) mod 2^16
+10   SHR    A >> B[3:0]
+11   MIN    min(A, B)
+12   MAX    max(A, B)
+13   NOP    A
+14   NOP    A
+15   NOP    A
+==== ====== =====================================
+
+Container ``c`` of the pass output is the ALU result where the predication mask bit ``c`` is set and ``c < NUM_ALUS``, and the pass input otherwise.
+
+Counter lanes
+~~~~~~~~~~~~~
+
+Lane ``l`` (0 or 1) reports on table ``LANE_CTRL[l].TABLE`` when the lane is enabled and the table applies in a pass. It reports once in that pass, so once per vector. The index is ``{2'b00, t[1:0], bank[3:0], row[7:0]}`` on a hit, with the winning bank and its hash row, and ``MISS_INDEX`` of the table on a miss. The byte count is bits 13 to 0 of container ``LANE_CTRL[l].CONTAINER`` of that pass's input.
+
+Order
+~~~~~
+
+Vectors that take one pass leave in the order in which they were accepted. Vectors that take two passes leave in the order in which they were accepted. A vector that takes two passes can be overtaken by vectors accepted after it that take one. Counter reports of a pass are made in the cycle after that pass finishes, in pass order.
+
+Pass pipeline
+-------------
+
+A pass has eight register stages. Edge ``n`` is the rising edge at the end of cycle ``n``. A vector offered in cycle 0 is written into the input buffer at edge 0.
+
+====== ====== ==============================================================================
+edge   stage  work
+====== ====== ==============================================================================
+0      IN     three-entry input buffer, written straight from the pins
+1      XB     choose the return register, a register bubble or the input head; build key 0 and key 1
+2      HS     keys registered beside the banks; each bank's hash drives its SRAM address
+3      EM     exact-match banks read (the SRAM's input register)
+4      CM     per-bank compare; hit, code, row and hash row registered at the resolver
+5      RS     per-table resolution, predication mask, action-data rows, instruction address, chain decision
+6      AD     action-data banks and instruction memory read (the SRAM's input register)
+7      OP     per-ALU operation and operand B registered beside each ALU
+8      EX     ALU and predicated write-back into the output buffer or the return register
+====== ====== ==============================================================================
+
+The vector's containers travel with it from stage to stage. A finished vector is written into the output buffer at edge 8 and is offered in cycle 9, so the latency is 9 cycles. A vector that takes a second pass is written into the return register at edge 8, is taken by XB in cycle 9 and is offered in cycle 17. The return register is never part of the output buffer.
+
+Latency is counted from the cycle in which a vector is offered on ``hv_in`` to the first cycle in which it is offered on ``hv_out``. Without contention it is exactly 9 cycles for one pass and 17 for two. The specification's limits are 10 and 17, so no pass stage can be added.
+
+Link protocol
+-------------
+
+Both header links use a ready latency of one cycle. A sender may drive valid in cycle ``n`` only if the receiver's ready was high in cycle ``n-1``. Every cycle with valid high is a transfer, and the receiver must take it.
+
+``hv_in_ready`` comes from a register. High in cycle ``n``, it promises room for a vector offered in cycle ``n+1``. Its next value is decided from the XB slot schedule, the stall flag and the input buffer's count. ``hv_out_ready`` is registered on entry, and ``hv_out_valid`` is the registered valid of the output head ANDed with the registered ``hv_out_ready``.
+
+Scoreboard and accept decision
+------------------------------
+
+The scoreboard holds, for each stage from XB to EX and for the return register, a valid bit, the kind of slot (vector or register bubble), the pass, the first pass's results (applied and hit for each table) and the chain flag.
+
+XB takes, in order of priority, the return register, a register bubble, or the head of the input buffer. A return, a register bubble and a configuration drain each claim the XB slot three advances ahead, and ``hv_in_ready`` is dropped so that no vector arrives for a claimed slot:
+
+* A vector whose RS register holds the chain flag claims the slot in which it returns. The chain decision is registered at edge 5 and the return is taken by XB at edge 9.
+* A pending SRAM access claims the first slot that no return claims.
+* A pending configuration write claims every slot from the next free one until it is applied.
+
+The input buffer holds three entries. With ``count`` entries in the buffer, ``in`` the vector arriving this cycle, ``deq`` the vector leaving for XB this cycle and ``ready`` the current ready, ``hv_in_ready`` may rise only while ``count + in - deq + ready + 1 <= 3``. This counts the worst case of a stall in each of the next two cycles, so a promised vector always finds room. It is also dropped for a claimed slot and during a reset.
+
+An accepted vector waits in the input buffer only behind a stall. With no chaining one vector enters per cycle, and when every vector chains one enters per two cycles.
+
+Stall
+~~~~~
+
+The output buffer is a head register, written at edge 8, and one spare entry. When the head holds a vector that is not leaving this cycle and the spare is full, every pass stage holds, the return register included. The stall is the AND of three registers (head valid, spare valid, and registered ``hv_out_ready`` low), so it is known at the start of the cycle. It drives the enables of the stage clock gates and of the SRAM clock gates, so that no SRAM reads or writes while its stage holds. The logic reset is ORed into every clock-gate enable, so that a reset also clears stages that a stall holds.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``rp_clk``. The master raises ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable, keeps them stable until ``rp_ack`` rises, samples ``rp_rdata`` while ``rp_ack`` is high, lowers ``rp_req``, and waits for ``rp_ack`` to fall before the next request.
+
+``rp_req`` is synchronized into ``clk`` by a two-flop synchronizer. The address, data and direction are taken as qualified data once the synchronized request is seen. The acknowledge is synchronized back into ``rp_clk`` the same way, and ``rp_rdata`` is loaded in ``rp_clk`` from the ``clk`` side's read register in the cycle in which the synchronized acknowledge rises, so it is stable while ``rp_ack`` is high.
+
+A new request is taken only when the ``clk`` side is idle, no register bubble is in the pipeline, and its acknowledge is low. If the request falls before the acknowledge rises, the access completes without an acknowledge.
+
+Accesses
+~~~~~~~~
+
+============================= ==================================================================
+access                        how it is done
+============================= ==================================================================
+read of a register            read directly, no effect on traffic
+write of a register           configuration drain: XB stops taking vectors, the write is applied
+                              once XB to EX and the return register are empty, and input reopens
+write of a low half (SRAM)    held in the staging register, no effect on traffic
+write of a high half (SRAM)   one register bubble, which writes the SRAM at its read stage
+read of any word (SRAM)       one register bubble, which reads the SRAM at its read stage
+============================= ==================================================================
+
+A register bubble takes an XB slot and travels the pipeline as a slot without a vector. For an exact-match bank it uses the SRAM port at the EM stage, and for an action-data bank or the instruction memory at the AD stage. The SRAM's address and data come from the register port's held request. A write is done when the SRAM takes it, and a read when its data is registered.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are 32-bit word addresses. Unlisted addresses read as 0 and ignore writes. Read-only registers ignore writes. Fields not listed read as 0.
+
+============================ ========= ====== ================================================================
+address                      name      access fields
+============================ ========= ====== ================================================================
+0x0000                       ID        RO     0x4D415501
+0x0001                       PARAM     RO     [5:0] ``NUM_ALUS``
+0x0010 + 8t                  TABLE_CTRL RW    [0] ENABLE, [1] PASS (0 first, 1 second), [2] KEY, [3] ON_HIT,
+                                              [4] ON_MISS, [6:5] predicate table ``j``
+0x0011 + 8t                  EM_BANKS  RW     [11:0] exact-match banks of table ``t``
+0x0012 + 8t                  AD_BANKS  RW     [7:0] action-data banks of table ``t``
+0x0013 + 8t                  HIT_MASK  RW     [31:0] containers written on a hit
+0x0014 + 8t                  MISS_MASK RW     [31:0] containers written on a miss
+0x0015 + 8t                  MISS      RW     [5:0] MISS_CODE, [15:8] MISS_ROW
+0x0016 + 8t                  MISS_INDEX RW    [15:0] counter index on a miss
+0x0030 + 2p + k              KEY_SELECT RW    [6j+5:6j] SEL_j, j = 0 to 4, for pass ``p``, key ``k``
+0x0038 + l                   LANE_CTRL RW     [0] ENABLE, [2:1] TABLE, [8:4] CONTAINER
+0x0040 + 2b                  SEED_LO   RW     [31:0] bits 31 to 0 of the seed of exact-match bank ``b``
+0x0041 + 2b                  SEED_HI   RW     [7:0] bits 39 to 32 of the seed of bank ``b``
+0x1000 + 0x200b + 2r + h     EM        RW     exact-match bank ``b`` (0 to 11), row ``r``, half ``h``
+0x4000 + 0x200b + 2r + h     AD        RW     action-data bank ``b`` (0 to 7), row ``r``, half ``h``
+0x6000 + 8r + w              IMEM      RW     instruction word ``r`` (0 to 63), bits ``32w+31`` to ``32w``
+============================ ========= ====== ================================================================
+
+Half 0 of a 64-bit word is bits 31 to 0 and half 1 is bits 63 to 32. An SRAM word is written in order: a write of half 0 (or of words 0 to 6 of an instruction word) goes into the staging register, and a write of half 1 (or of word 7) writes the whole SRAM word from the staging register and the written data. A read of any half or word reads the SRAM and returns that part.
+
+Every register at or below 0x0057 is a configuration register, and a write to any address below 0x1000 is applied by a configuration drain. Every configuration register is cleared by the core reset.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``rp_rst_n`` the register port. Both are active low and asynchronous at the port. Each passes through a reset synchronizer and reaches the logic as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. ``rp_rst_n`` has two synchronizers, one into ``rp_clk`` and one into ``clk``.
+
+Core reset
+~~~~~~~~~~
+
+The ``rst_n`` synchronizer has four stages. Its second stage drops ``hv_in_ready`` two cycles before its fourth stage resets the logic, so that a vector promised before the reset arrives before the logic is reset. The logic reset clears the input buffer, every stage, the return register, the output buffer, the scoreboard, the counter lanes and every configuration register, and it is ORed into every clock-gate enable. While it lasts, ``hv_in_ready``, ``hv_out_valid``, ``cnt0_valid`` and ``cnt1_valid`` are low and no register request is acknowledged. The memories keep their contents.
+
+A core reset alone leaves the register port's handshake as it is. A register bubble that has not reached its SRAM is cancelled, and the held access is done once after the reset ends. A configuration write held during the reset is applied after it.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+``rp_rst_n`` clears the ``rp_clk`` registers (``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer) and, through its synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. An access not yet started is dropped. An access already in the pipeline (a register bubble, or a configuration drain) completes without an acknowledge, so it may or may not have been performed. The pipeline and traffic are not affected.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+============ ================ ==========================================================================
+reset        minimum length   reason
+============ ================ ==========================================================================
+``rst_n``    4 ``clk`` cycles one cycle of sampling uncertainty, one for the clock-gate enable latch,
+                              one to clear every stage, and one to hold ``hv_in_ready`` low
+``rp_rst_n`` 4 ``rp_clk``     one cycle of sampling uncertainty, two to clear the acknowledge
+             cycles           synchronizer, and one for the ``clk`` side, which takes under one
+                              ``rp_clk`` cycle
+============ ================ ==========================================================================
+
+Clocks and test
+---------------
+
+====== ========================= ============ ==========================================
+clock  period                    source       domain
+====== ========================= ============ ==========================================
+clk    1.0 ns (func), 10 ns (shift) west edge  pipeline, scoreboard, configuration, SRAMs
+rp_clk 10 ns                     west edge    register port
+====== ========================= ============ ==========================================
+
+The two clocks are asynchronous. The crossings are the request and acknowledge synchronizers, the qualified request data, the read data, and the ``rp_rst_n`` synchronizer into ``clk``.
+
+Clock gates (``mau_clock_gate``, the kit's integrated clock gate with its test enable on ``scan_en``) are placed for each stage's register group and each SRAM. Full scan uses 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``rp_clk``. The scan ports are in the RTL, with ``scan_out`` tied low until the chains are stitched on the synthesized netlist. No chain ends on a synchronizer's first stage.
+
+Memories
+--------
+
+============================ ====================== ===== ==============
+use                          macro                  count size (um)
+============================ ====================== ===== ==============
+exact-match banks            ``fakeram_256x64``     12    16.72 x 42.0
+action-data banks            ``fakeram_256x64``     8     16.72 x 42.0
+instruction memory           ``fakeram7_64x256``    1     33.25 x 46.8
+============================ ====================== ===== ==============
+
+Each macro sits behind a wrapper (``mau_sram_256x64``, ``mau_sram_64x256``) with its own clock gate. The behavioural models used for simulation are the project's own: a read returns the word before any write in the same cycle, a write replaces the word, and with chip enable low the output holds. The Liberty views are typical only, so SRAM timing and power figures are estimates.
