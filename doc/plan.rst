@@ -169,7 +169,7 @@ XB takes, in order of priority, the return register, a register bubble, or the h
 * A pending SRAM access claims the first slot that no return claims.
 * A pending configuration write claims every slot from the next free one until it is applied.
 
-The input buffer holds three entries. With ``count`` entries in the buffer, ``in`` the vector arriving this cycle, ``deq`` the vector leaving for XB this cycle and ``ready`` the current ready, ``hv_in_ready`` may rise only while ``count + in - deq + ready + 1 <= 3``. This counts the worst case of a stall in each of the next two cycles, so a promised vector always finds room. It is also dropped for a claimed slot and during a reset.
+The input buffer holds three entries. With ``count`` entries in the buffer, ``in`` the vector arriving this cycle, ``deq`` the vector leaving for XB this cycle and ``ready`` the current ready, the next value of ``hv_in_ready`` is high exactly when ``count + in - deq + ready + 1 <= 3``, the slot that a vector offered next would reach is not claimed, and neither the early reset stage nor the logic reset is asserted. The bound counts the worst case of a stall in each of the next two cycles, so a promised vector always finds room. After the logic reset ends, ``hv_in_ready`` rises within two cycles.
 
 An accepted vector waits in the input buffer only behind a stall. With no chaining one vector enters per cycle, and when every vector chains one enters per two cycles.
 
@@ -185,7 +185,7 @@ The register port is a four-phase request and acknowledge on ``rp_clk``. The mas
 
 ``rp_req`` is synchronized into ``clk`` by a two-flop synchronizer. The address, data and direction are taken as qualified data once the synchronized request is seen. The acknowledge is synchronized back into ``rp_clk`` the same way, and ``rp_rdata`` is loaded in ``rp_clk`` from the ``clk`` side's read register in the cycle in which the synchronized acknowledge rises, so it is stable while ``rp_ack`` is high.
 
-A new request is taken only when the ``clk`` side is idle, no register bubble is in the pipeline, and its acknowledge is low. If the request falls before the acknowledge rises, the access completes without an acknowledge.
+A new request is taken only when the ``clk`` side is idle (no access pending, no configuration drain and no register bubble in the pipeline) and its acknowledge is low. If the request falls before the acknowledge rises, the access completes without an acknowledge. For a write, ``rp_rdata`` shows 0 while ``rp_ack`` is high.
 
 Accesses
 ~~~~~~~~
@@ -201,7 +201,7 @@ write of a high half (SRAM)   one register bubble, which writes the SRAM at its 
 read of any word (SRAM)       one register bubble, which reads the SRAM at its read stage
 ============================= ==================================================================
 
-A register bubble takes an XB slot and travels the pipeline as a slot without a vector. For an exact-match bank it uses the SRAM port at the EM stage, and for an action-data bank or the instruction memory at the AD stage. The SRAM's address and data come from the register port's held request. A write is done when the SRAM takes it, and a read when its data is registered.
+A register bubble takes an XB slot and travels the pipeline as a slot without a vector. For an exact-match bank it uses the SRAM port at the EM stage, and for an action-data bank or the instruction memory at the AD stage. The SRAM's address and data come from the register port's held request. A write is done when the SRAM takes it, and a read when its data is registered. A read cut by a core reset after its SRAM read but before its data is registered is read again after the reset, since a read has no side effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -232,7 +232,9 @@ address                      name      access fields
 
 Half 0 of a 64-bit word is bits 31 to 0 and half 1 is bits 63 to 32. An SRAM word is written in order: a write of half 0 (or of words 0 to 6 of an instruction word) goes into the staging register, and a write of half 1 (or of word 7) writes the whole SRAM word from the staging register and the written data. A read of any half or word reads the SRAM and returns that part.
 
-Every register at or below 0x0057 is a configuration register, and a write to any address below 0x1000 is applied by a configuration drain. Every configuration register is cleared by the core reset.
+The staging register holds 224 bits. Word ``w`` of an instruction word is staged in bits ``32w+31`` to ``32w``, and half 0 of a bank word in bits 31 to 0. A high-half write takes whatever the staging register holds, whichever address wrote it.
+
+The registers from 0x0010 to 0x0057 are configuration registers. Every configuration register is cleared by the core reset, and a write to one is applied by a configuration drain. Other writes below 0x1000 are ignored without a drain. Accesses at or above 0x1000 outside the three memory windows read 0 and ignore writes without a bubble.
 
 Resets
 ------
@@ -242,14 +244,14 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-The ``rst_n`` synchronizer has four stages. Its second stage drops ``hv_in_ready`` two cycles before its fourth stage resets the logic, so that a vector promised before the reset arrives before the logic is reset. The logic reset clears the input buffer, every stage, the return register, the output buffer, the scoreboard, the counter lanes and every configuration register, and it is ORed into every clock-gate enable. While it lasts, ``hv_in_ready``, ``hv_out_valid``, ``cnt0_valid`` and ``cnt1_valid`` are low and no register request is acknowledged. The memories keep their contents.
+The ``rst_n`` synchronizer has four stages, through which both the assertion and the release of the reset pass. Its second stage drops ``hv_in_ready`` two cycles before its fourth stage resets the logic, so that a vector promised before the reset arrives before the logic is reset. The logic reset clears the input buffer, every stage, the return register, the output buffer, the scoreboard, the counter lanes and every configuration register, and it is ORed into every clock-gate enable. While it lasts, ``hv_in_ready``, ``hv_out_valid``, ``cnt0_valid`` and ``cnt1_valid`` are low and no register request is acknowledged. The memories keep their contents.
 
 A core reset alone leaves the register port's handshake as it is. A register bubble that has not reached its SRAM is cancelled, and the held access is done once after the reset ends. A configuration write held during the reset is applied after it.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rp_rst_n`` clears the ``rp_clk`` registers (``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer) and, through its synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. An access not yet started is dropped. An access already in the pipeline (a register bubble, or a configuration drain) completes without an acknowledge, so it may or may not have been performed. The pipeline and traffic are not affected.
+``rp_rst_n`` clears the ``rp_clk`` registers (``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer) and, through its synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. An access not yet started is dropped. An access already in the pipeline (a register bubble, or a configuration drain) completes with the address and data that it was given but without an acknowledge, so it may or may not have been performed. The next request waits until it has completed. An acknowledge already high when a core reset begins falls as usual when the request falls. The pipeline and traffic are not affected.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

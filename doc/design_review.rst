@@ -1,0 +1,89 @@
+Strawberry-MAU design review
+============================
+
+The design plan of Strawberry-MAU was reviewed by engineers who had no part in it. They worked concrete cases through the plan and reported only faults that they could show, each with its failing case. The table keeps every finding, the fix now in the Strawberry-MAU specification, and the bench run, model or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - Tables T0 and T1 share pass 1, T0 hits with code 2 and T1 with code 9. With the instruction address taken from the first table that resolves, word 2 is read and the ALUs of T1's containers run T0's slots.
+     - serious
+     - The instruction address is the OR of the codes of every table that applies in the pass. Tables that share a pass take codes in disjoint address bits, and the word stored at each combination holds the slots of all of them.
+     - Bench run ``test=tables``, with two and with four tables hitting and missing in one pass.
+   * - R2
+     - With ``hv_in_ready`` dropped only when the input buffer was full, accepted vectors waited behind returns. Traffic in which every vector chains gave latencies of 18 to 25 cycles, and mixed traffic gave 11 cycles for vectors that do not chain.
+     - serious
+     - Returns, register bubbles and configuration drains claim their XB slots in advance, and ``hv_in_ready`` is dropped for every claimed slot.
+     - Bench runs ``test=workload`` and ``test=mixed`` (latency figures with chained and mixed traffic), and the Murphi model ``model/murphi/pipeline.m``.
+   * - R3
+     - The EX register served both as the output register and as the source of a return. A chained vector was offered north after its first pass and again after its second, and one cycle of backpressure sent a finished vector round a third time.
+     - serious
+     - A chained result goes into a return register that is never part of the output buffer, and ``hv_out_valid`` comes from the output head's registered valid.
+     - Bench run ``test=backpressure`` (random downstream ready with chained traffic, every vector leaves exactly once), and ``model/murphi/pipeline.m``.
+   * - R4
+     - ``hv_in_ready`` was described as coming from a register but was planned as the output of the accept logic.
+     - minor
+     - ``hv_in_ready`` is a register beside the pin whose next value is decided a cycle earlier, and the input buffer has three entries so that a promise made before a stall is known still finds room.
+     - Sign-off's port checks, and bench run ``test=backpressure``.
+   * - R5
+     - ``hv_in_ready`` is high in cycle e-1 and the core reset reaches the logic at edge e, so the vector promised for cycle e is lost although the link obliges the stage to take it.
+     - serious
+     - ``hv_in_ready`` falls from the second stage of the four-stage reset synchronizer, two cycles before the reset reaches the logic, so every promised vector is captured first.
+     - Bench run ``test=core_reset`` (reset asserted in every cycle phase under full-rate traffic), and the Murphi model ``model/murphi/link.m``.
+   * - R6
+     - The accept decision left out the configuration drain. A configuration write that closed input with one entry buffered let a third vector overwrite a buffer entry.
+     - serious
+     - The drain claims XB slots in the same way as a return, and ``hv_in_ready`` is dropped for them.
+     - Bench run ``test=config`` (configuration writes under full-rate traffic), and ``model/murphi/pipeline.m``.
+   * - R7
+     - With ``hv_out_ready`` held low every stage clock gate is off, so a synchronous core reset clears nothing and stale vectors leave after it.
+     - serious
+     - The logic reset is ORed into every clock-gate enable, and the minimum core reset length includes a cycle for the enable latch.
+     - Bench run ``test=core_reset``, with the reset during a long downstream stall.
+   * - R8
+     - A core reset cleared the ``clk`` side acknowledge before it had crossed into ``rp_clk``, so the held request looked new and a 64-bit entry was written a second time as {0, high half}.
+     - serious
+     - The ``clk`` side of the handshake is reset by ``rp_rst_n`` through a synchronizer into ``clk``, not by ``rst_n``. A core reset holds the access and does it once afterwards.
+     - Bench run ``test=reset_handshake`` (core reset in each cycle of a register write's handshake), and ``model/murphi/link.m``.
+   * - R9
+     - A write stalled in the pipeline was acknowledged after a register port reset and a new read, and its acknowledge answered the read with stale data.
+     - serious
+     - A request that falls before its acknowledge completes without one. A new request is taken only when the ``clk`` side is idle, no register bubble is in the pipeline, and the acknowledge is low.
+     - Bench run ``test=rp_reset`` (register port reset during a long downstream stall with an access in flight, then a read), and ``model/murphi/link.m``.
+   * - R10
+     - Container columns of 0.9 L / 32 recomputed from revision B's length move the pins of container 31 by 22.6 um, so revision B no longer abuts the neighboring stages.
+     - minor
+     - Every pin is placed at revision A's coordinates in both revisions, and the east pins move only in x.
+     - Pin comparison script ``scripts/pin_compare.tcl`` on both revisions.
+   * - R11
+     - With the operand crossbar and the ALU both in EX, ALU 0 taking container 31 as operand B needs about 1,110 ps derated against 970 ps (estimate).
+     - serious
+     - Operand B is selected and registered beside each ALU in OP, while the action data is read, so EX holds only the ALU and write-back.
+     - Run record of placed timing at SS under ``runs/``, with the far operand path reported.
+   * - R12
+     - The accept logic plus clock to output did not fit in the 520 ps left for ``hv_in_ready`` after its 450 ps output budget, and port registers far from the clock entry need a balanced tree for the port budgets to hold.
+     - serious
+     - ``hv_in_ready`` comes from a register beside the pin. Port budgets count from the mean clock arrival, every port register lies within the skew rule of that mean, and the clock runs along a spine the length of the block.
+     - Skew script ``scripts/clock_skew.tcl``, and sign-off's port and clock checks.
+   * - R13
+     - Counting cells and macros over the core, revision B reaches 42 / 0.95 = 44.2% whatever the cell area. Only counting cells over the area outside the macros gives the specification's figure of about 47%, and that reading leaves a core too small for the macro row at 5:1.
+     - serious
+     - Utilization is cells and macros over the core area, as the flow and sign-off count it, and revision B is exactly 5% shorter. Both readings are reported for both revisions beside the specification's figures.
+     - Utilization script ``scripts/utilization.tcl`` on both revisions.
+   * - R14
+     - Read literally, RS gathered the bank results and distributed the addresses across the length twice, about 1,150 ps (estimate).
+     - minor
+     - CM results are registered at the resolver, so RS crosses the length once, about 875 ps (estimate).
+     - Run record of placed timing at SS under ``runs/``, with the RS paths reported.
+   * - R15
+     - The SRAM budgets left out the derates. Clock to output is about 252 ps with OCV, the inputs need about 65 ps of hold at every corner, and hold padding costs some 3,500 to 5,000 cells beyond the synthesized estimate.
+     - minor
+     - The budgets are corrected, the SRAM clocks may arrive slightly early to save hold cells, and hold cells are counted apart from the synthesized estimate.
+     - Run record of hold at FF after the clock tree under ``runs/``, with the hold cells counted.
