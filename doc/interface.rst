@@ -229,7 +229,7 @@ The register port is a four-phase handshake on ``rp_clk``. One access is done at
 5. The master samples ``rp_rdata`` while ``rp_ack`` is high and lowers ``rp_req``.
 6. The block lowers ``rp_ack`` after it sees the request fall. The master waits for ``rp_ack`` to fall before the next request.
 
-``rp_rdata`` is loaded from the ``clk`` side's read register at the ``rp_clk`` edge at which the synchronized acknowledge rises. It is stable in every cycle in which ``rp_ack`` is high for a read, and it does not change until the next acknowledge or a register port reset, which clears it to 0. Its value during the acknowledge of a write is not defined.
+``rp_rdata`` is loaded from the ``clk`` side's read register at the ``rp_clk`` edge at which the synchronized acknowledge rises. It is stable in every cycle in which ``rp_ack`` is high for a read, and it does not change until the next acknowledge or a register port reset, which clears it to 0. It is 0 during the acknowledge of a write.
 
 The time to the acknowledge depends on the access and on traffic. An access that needs the pipeline waits as long as a stall lasts.
 
@@ -237,8 +237,8 @@ The time to the acknowledge depends on the access and on traffic. An access that
 access                          how it is done
 =============================== ==================================================================
 read below 0x1000               Read directly, with no effect on traffic.
-write to an address below       Configuration drain. XB stops taking vectors, the write is applied
-0x1000                          once XB to EX and the return register are empty, and input reopens.
+write of a configuration        Configuration drain. XB stops taking vectors, the write is applied
+register                        once XB to EX and the return register are empty, and input reopens.
 write of an SRAM low half       Held in the staging register, with no effect on traffic or memory.
 write of an SRAM high half      One register bubble, which writes the whole word at the memory's
                                 read stage.
@@ -342,7 +342,7 @@ Addresses are 32-bit word addresses. Unlisted addresses read as 0 and ignore wri
      - kept
      - instruction word ``r`` (0 to 63), bits ``32w+31`` to ``32w``
 
-The registers from 0x0010 to 0x0057 are the configuration, and the meaning of their fields is given in the Strawberry-MAU specification, section Function. A write to any address below 0x1000, including read-only and unlisted ones, is done by a configuration drain. The memories have no reset. A core reset keeps their contents, and they are undefined until written after power-up.
+The registers from 0x0010 to 0x0057 are the configuration, and the meaning of their fields is given in the Strawberry-MAU specification, section Function. A write to one of them is done by a configuration drain. Other writes below 0x1000 are ignored without a drain, and accesses at or above 0x1000 outside the three memory windows read 0 and ignore writes without a bubble. The memories have no reset. A core reset keeps their contents, and they are undefined until written after power-up.
 
 Memory words
 ~~~~~~~~~~~~
@@ -435,7 +435,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - register access and core reset
      - A bubble that has not reached its memory is cancelled, and the access is held and done once after the reset. A write that reached its memory before the reset is not repeated. A configuration write applied before the logic reset is cleared by it, and one held through the reset is applied after it, so the configuration is rewritten after every core reset. A read of a configuration register returns the value before or after the reset, depending on when it was done.
    * - register access and register port reset
-     - An access in flight may or may not be performed and is never acknowledged. The next request waits until it has left the pipeline and gets its own data. The staging register is cleared, so a memory word whose write was in flight is written again from its low half.
+     - An access in flight may or may not be performed and is never acknowledged. The next request waits until it has left the pipeline and gets its own data. An access already in the pipeline completes with the address and data that it was given, so a memory word is written either whole or not at all.
    * - staged low half and core reset
      - The staging register is kept.
    * - staged low half and register port reset
