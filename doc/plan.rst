@@ -208,27 +208,26 @@ Register map
 
 Addresses are 32-bit word addresses. Unlisted addresses read as 0 and ignore writes. Read-only registers ignore writes. Fields not listed read as 0.
 
-============================ ========= ====== ================================================================
-address                      name      access fields
-============================ ========= ====== ================================================================
-0x0000                       ID        RO     0x4D415501
-0x0001                       PARAM     RO     [5:0] ``NUM_ALUS``
-0x0010 + 8t                  TABLE_CTRL RW    [0] ENABLE, [1] PASS (0 first, 1 second), [2] KEY, [3] ON_HIT,
-                                              [4] ON_MISS, [6:5] predicate table ``j``
-0x0011 + 8t                  EM_BANKS  RW     [11:0] exact-match banks of table ``t``
-0x0012 + 8t                  AD_BANKS  RW     [7:0] action-data banks of table ``t``
-0x0013 + 8t                  HIT_MASK  RW     [31:0] containers written on a hit
-0x0014 + 8t                  MISS_MASK RW     [31:0] containers written on a miss
-0x0015 + 8t                  MISS      RW     [5:0] MISS_CODE, [15:8] MISS_ROW
-0x0016 + 8t                  MISS_INDEX RW    [15:0] counter index on a miss
-0x0030 + 2p + k              KEY_SELECT RW    [6j+5:6j] SEL_j, j = 0 to 4, for pass ``p``, key ``k``
-0x0038 + l                   LANE_CTRL RW     [0] ENABLE, [2:1] TABLE, [8:4] CONTAINER
-0x0040 + 2b                  SEED_LO   RW     [31:0] bits 31 to 0 of the seed of exact-match bank ``b``
-0x0041 + 2b                  SEED_HI   RW     [7:0] bits 39 to 32 of the seed of bank ``b``
-0x1000 + 0x200b + 2r + h     EM        RW     exact-match bank ``b`` (0 to 11), row ``r``, half ``h``
-0x4000 + 0x200b + 2r + h     AD        RW     action-data bank ``b`` (0 to 7), row ``r``, half ``h``
-0x6000 + 8r + w              IMEM      RW     instruction word ``r`` (0 to 63), bits ``32w+31`` to ``32w``
-============================ ========= ====== ================================================================
+======================== ========== ====== =======================================================================================================
+address                  name       access fields
+======================== ========== ====== =======================================================================================================
+0x0000                   ID         RO     0x4D415501
+0x0001                   PARAM      RO     [5:0] ``NUM_ALUS``
+0x0010 + 8t              TABLE_CTRL RW     [0] ENABLE, [1] PASS (0 first, 1 second), [2] KEY, [3] ON_HIT, [4] ON_MISS, [6:5] predicate table ``j``
+0x0011 + 8t              EM_BANKS   RW     [11:0] exact-match banks of table ``t``
+0x0012 + 8t              AD_BANKS   RW     [7:0] action-data banks of table ``t``
+0x0013 + 8t              HIT_MASK   RW     [31:0] containers written on a hit
+0x0014 + 8t              MISS_MASK  RW     [31:0] containers written on a miss
+0x0015 + 8t              MISS       RW     [5:0] MISS_CODE, [15:8] MISS_ROW
+0x0016 + 8t              MISS_INDEX RW     [15:0] counter index on a miss
+0x0030 + 2p + k          KEY_SELECT RW     [6j+5:6j] SEL_j, j = 0 to 4, for pass ``p``, key ``k``
+0x0038 + l               LANE_CTRL  RW     [0] ENABLE, [2:1] TABLE, [8:4] CONTAINER
+0x0040 + 2b              SEED_LO    RW     [31:0] bits 31 to 0 of the seed of exact-match bank ``b``
+0x0041 + 2b              SEED_HI    RW     [7:0] bits 39 to 32 of the seed of bank ``b``
+0x1000 + 0x200b + 2r + h EM         RW     exact-match bank ``b`` (0 to 11), row ``r``, half ``h``
+0x4000 + 0x200b + 2r + h AD         RW     action-data bank ``b`` (0 to 7), row ``r``, half ``h``
+0x6000 + 8r + w          IMEM       RW     instruction word ``r`` (0 to 63), bits ``32w+31`` to ``32w``
+======================== ========== ====== =======================================================================================================
 
 Half 0 of a 64-bit word is bits 31 to 0 and half 1 is bits 63 to 32. An SRAM word is written in order: a write of half 0 (or of words 0 to 6 of an instruction word) goes into the staging register, and a write of half 1 (or of word 7) writes the whole SRAM word from the staging register and the written data. A read of any half or word reads the SRAM and returns that part.
 
