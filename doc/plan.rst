@@ -268,12 +268,12 @@ reset        minimum length   reason
 Clocks and test
 ---------------
 
-====== ========================= ============ ==========================================
-clock  period                    source       domain
-====== ========================= ============ ==========================================
-clk    1.0 ns (func), 10 ns (shift) west edge  pipeline, scoreboard, configuration, SRAMs
-rp_clk 10 ns                     west edge    register port
-====== ========================= ============ ==========================================
+====== ============================ ========= ==========================================
+clock  period                       source    domain
+====== ============================ ========= ==========================================
+clk    1.0 ns (func), 10 ns (shift) west edge pipeline, scoreboard, configuration, SRAMs
+rp_clk 10 ns                        west edge register port
+====== ============================ ========= ==========================================
 
 The two clocks are asynchronous. The crossings are the request and acknowledge synchronizers, the qualified request data, the read data, and the ``rp_rst_n`` synchronizer into ``clk``.
 
