@@ -379,7 +379,7 @@ Both lanes can report in the same cycle, and both report when they name the same
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``rp_rst_n`` the register port. Both pass through reset synchronizers and reach the logic as synchronous resets. Either reset may be asserted alone, or both together, and each must be held for at least its minimum length.
+``rst_n`` resets the ``clk`` domain and ``rp_rst_n`` the register port. Both pass through reset synchronizers and reach the logic as synchronous resets. Either reset may be asserted alone, or both together, and each must be held for at least its minimum length. At power-up both must be asserted together and overlap for at least 4 ``clk`` cycles, because only the two together clear a register request that the ``clk`` side has taken.
 
 ============ ==================== ==========================================================================
 reset        minimum length       reason
@@ -405,9 +405,9 @@ After the reset, ``hv_in_ready`` rises and the first vector may be offered in th
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rp_rst_n`` clears ``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer in ``rp_clk``, and, through a second synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. The pipeline, the configuration, the memories and the header traffic are not affected.
+``rp_rst_n`` clears ``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer in ``rp_clk``, and, through a second synchronizer into ``clk``, the ``clk`` side of the handshake: the acknowledge, the staging register and the read register. The pipeline, the configuration, the memories and the header traffic are not affected.
 
-An access that has not started when the reset arrives is dropped. An access already in the pipeline, as a register bubble or a configuration drain, completes without an acknowledge, so the master cannot tell whether it was performed. No new request is taken until that access has left the pipeline, so no stale acknowledge or read data answers a later request. Because ``rp_req`` is a level held until the acknowledge, a request raised in the first cycle after the reset ends is taken once the ``clk`` side leaves reset.
+A request that the ``clk`` side has not yet taken is dropped. An access whose request has been taken, whether waiting for its slot, in a register bubble or in a configuration drain, completes with the address and data that it was given but without an acknowledge, so the master cannot tell whether it was performed. The staging register is cleared once it completes. No new request is taken until then, so no stale acknowledge or read data answers a later request. Because ``rp_req`` is a level held until the acknowledge, a request raised in the first cycle after the reset ends is taken once the ``clk`` side leaves reset.
 
 Requests that meet
 ------------------

@@ -250,7 +250,12 @@ A core reset alone leaves the register port's handshake as it is. A register bub
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rp_rst_n`` clears the ``rp_clk`` registers (``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer) and, through its synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. An access not yet started is dropped. An access already in the pipeline (a register bubble, or a configuration drain) completes with the address and data that it was given but without an acknowledge, so it may or may not have been performed. The next request waits until it has completed. An acknowledge already high when a core reset begins falls as usual when the request falls. The pipeline and traffic are not affected.
+``rp_rst_n`` clears the ``rp_clk`` registers (``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer) and, through its synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. A request that the ``clk`` side has not yet taken is dropped. An access whose request has been taken (waiting for its slot, in a register bubble, or in a configuration drain) completes with the address and data that it was given but without an acknowledge, so it may or may not have been performed. The next request waits until it has completed, and the staging register is cleared after it. An acknowledge already high when a core reset begins falls as usual when the request falls. The pipeline and traffic are not affected.
+
+Power-up
+~~~~~~~~
+
+At power-up both resets must be asserted together, and must overlap for at least 4 ``clk`` cycles. Only the two together clear a taken request, so a reset of one domain alone is meant for a block that has been reset before.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
