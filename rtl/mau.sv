@@ -147,6 +147,7 @@ module mau #(
     .clk              (clk),
     .scan_en          (scan_en),
     .logic_reset      (logic_reset),
+    .core_early       (core_early),
     .cfg              (cfg),
     .advance          (advance),
     .xb_take_return   (xb_take_return),
