@@ -118,6 +118,17 @@ OP   name   result
 
 Container ``c`` of the pass output is the ALU result where the predication mask bit ``c`` is set and ``c < NUM_ALUS``, and the pass input otherwise.
 
+``NUM_ALUS`` may lie between 24 and 32 and is 24. It was set at the first synthesis of the full design, to come nearest the planned 50,000 cells:
+
+============ ============ ===================================
+``NUM_ALUS`` cells        standard-cell area (um2)
+============ ============ ===================================
+32           71,724       9,206
+24           62,248       8,135
+============ ============ ===================================
+
+Both counts are of the mapped netlist before scan, placement and repair (Yosys in the implementation flow, ASAP7 slow corner). Flip-flops are 11,244 of the 71,724, and 4,096 of them carry the vector from XB to EX and the return register. Reducing ALUs removes only ALU and operand logic, so the count stays above the estimate.
+
 Counter lanes
 ~~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
 module mau #(
-  parameter int NUM_ALUS = 32
+  parameter int NUM_ALUS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
