@@ -58,9 +58,17 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tables",
+      "+test=chaining",
+      "+test=backpressure",
+      "+test=register_traffic",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=reset_transfer",
+      "+test=reset_start"
     ],
     "timescale": "1ns/1ps"
   },

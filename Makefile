@@ -1,0 +1,27 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include model/murphi/model.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/mau.toml
+PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
+
+.PHONY: help lint bench ci signoff
+
+help:
+	@echo "make lint | bench | model | synth floorplan place cts route finish | ci | signoff"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module mau \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  model/fakeram_256x64.sv model/fakeram7_64x256.sv \
+	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)

@@ -1,0 +1,85 @@
+FLOW_REVISION ?= A
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+flow_work := $(flow_root)/build/flow/$(FLOW_REVISION)
+flow_stamps := $(flow_work)/stamps
+flow_results := $(flow_work)/results/asap7/mau/base
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
+# DFFHQx4 has no scan twin, and the flops must map to DFFHQN to be swapped for SDFH.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(flow_root)/flow/config.mk \
+	WORK_HOME=$(flow_work) \
+	MAU_REVISION=$(FLOW_REVISION) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(flow_dont_use)'
+
+# stage inputs
+flow_inputs_synth := $(flow_root)/flow/config.mk $(flow_root)/constraints/mau.sdc $(wildcard $(flow_root)/rtl/*.sv)
+flow_inputs_floorplan := $(flow_root)/flow/layout.mk $(flow_root)/flow/floorplan.tcl $(flow_root)/flow/pins.tcl \
+	$(flow_root)/flow/taps.tcl $(flow_root)/flow/pdn.tcl
+flow_inputs_place := $(flow_root)/flow/layout.mk
+flow_inputs_cts := $(flow_root)/flow/layout.mk
+flow_inputs_route := $(flow_root)/flow/layout.mk
+flow_inputs_finish := $(flow_root)/flow/layout.mk
+
+flow_stages := synth floorplan place cts route finish
+
+.PHONY: $(flow_stages) flow-clean FORCE
+
+# A stage's stamp is rewritten only when the content of its inputs or the settings change,
+# so touching a file reruns nothing and a changed script reruns its stage and the later ones.
+$(flow_stamps)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(flow_inputs_$*); echo "$(FLOW_THREADS) $(flow_dont_use)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifeq ($(FLOW_REVISION),A)
+$(flow_stamps)/synth.done: $(flow_stamps)/synth.inputs
+	rm -f $(flow_results)/1_*
+	$(flow_orfs) synth
+	touch $@
+else
+# Later revisions lay out revision A's netlist unchanged.
+flow_results_a := $(flow_root)/build/flow/A/results/asap7/mau/base
+
+$(flow_stamps)/synth.done: FORCE
+	$(MAKE) -f $(flow_root)/flow/flow.mk FLOW_REVISION=A synth
+	@mkdir -p $(flow_results) $(@D)
+	@if ! cmp -s $(flow_results_a)/1_synth.odb $(flow_results)/1_synth.odb; then \
+	  cp -p $(flow_results_a)/1_* $(flow_results_a)/clock_period.txt $(flow_results)/; \
+	  touch $@; \
+	fi
+
+endif
+
+$(flow_stamps)/floorplan.done: $(flow_stamps)/floorplan.inputs $(flow_stamps)/synth.done
+	$(flow_orfs) do-floorplan
+	touch $@
+
+$(flow_stamps)/place.done: $(flow_stamps)/place.inputs $(flow_stamps)/floorplan.done
+	$(flow_orfs) do-place
+	touch $@
+
+$(flow_stamps)/cts.done: $(flow_stamps)/cts.inputs $(flow_stamps)/place.done
+	$(flow_orfs) do-cts
+	touch $@
+
+$(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
+	$(flow_orfs) do-route
+	touch $@
+
+$(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/route.done
+	$(flow_orfs) do-finish
+	touch $@
+
+$(flow_stages): %: $(flow_stamps)/%.done
+
+flow-clean:
+	rm -rf $(flow_work)
+
+FORCE:

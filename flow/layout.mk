@@ -1,0 +1,35 @@
+# outline
+# Revision A's length sets the pin columns of both revisions. Revision B moves only the
+# east edge, by exactly 5% of that length. The core keeps a margin of four rows inside the die,
+# so that its outer rails keep their vias.
+export MAU_LENGTH_A ?= 560.0
+export MAU_HEIGHT ?= 112.32
+MAU_LENGTH = $(shell awk 'BEGIN { l = $(MAU_LENGTH_A); if ("$(MAU_REVISION)" == "B") l = 0.95 * l; printf "%.3f", l }')
+MAU_DIE_HEIGHT = $(shell awk 'BEGIN { printf "%.3f", int($(MAU_HEIGHT) / 0.27 + 1e-6) * 0.27 }')
+MAU_CORE_RIGHT = $(shell awk 'BEGIN { printf "%.3f", 1.08 + int(($(MAU_LENGTH) - 2.16) / 0.054 + 1e-6) * 0.054 }')
+export DIE_AREA = 0 0 $(MAU_LENGTH) $(MAU_DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(MAU_CORE_RIGHT) $(shell awk 'BEGIN { printf "%.3f", $(MAU_DIE_HEIGHT) - 1.08 }')
+
+# floorplan
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_ROOT)/flow/taps.tcl
+export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# placement
+# Port buffers are the driving cell that the SDC assumes for a neighbouring stage.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree and repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1

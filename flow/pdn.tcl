@@ -1,0 +1,37 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+# Rails on M1 and M2, straps on M5 and M6 that also cross the macros, and a mesh on M8
+# and M9 that is fed from the bumps. M7 straps stand on revision A's column boundaries,
+# between the header vector pin groups of the north and south edges.
+set column_width [expr {0.9 * $::env(MAU_LENGTH_A) / 32}]
+set m7_pitch [format %.3f $column_width]
+set m7_offset [format %.3f [expr {$column_width - 0.672}]]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 32.0 -offset 4.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default V6, V7 and V8 arrays break the cut spacing rules of the deck, which
+# only the sign-off DRC shows. These pitches keep every cut at its rule's spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grids
+# The SRAM supplies are M4 stripes across each macro, reached from the M5 straps above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}

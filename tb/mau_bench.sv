@@ -1,0 +1,1581 @@
+package mau_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mau_model::*;
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int MAX_ERRORS = 10;
+  localparam int TEMPLATES = 8;
+  localparam int INSTRUCTION_WORDS = 16;
+  localparam int ACTION_ROWS = 4;
+
+  localparam int SHAPE_FIRST_PASS = 0;
+  localparam int SHAPE_ALL_CHAIN = 1;
+  localparam int SHAPE_MIXED = 2;
+  localparam int SHAPE_RANDOM = 3;
+  localparam int SHAPE_WRITES = 4;
+  localparam int SHAPE_SMALL = 5;
+
+  // expected vectors and reports
+  class vector_record;
+    int         id;
+    longint     accepted;
+    bit         chained;
+    bit         strict;
+    int         epoch;
+    bit         measured;
+    int         ambiguous;
+    int         overtaken;
+    int         candidates;
+    bit [511:0] data [3];
+    longint     low [3];
+    longint     high [3];
+  endclass
+
+  class report_record;
+    int        id;
+    longint    due;
+    bit        strict;
+    int        epoch;
+    bit [15:0] index;
+    bit [13:0] bytes;
+  endclass
+
+  class mau_testbench;
+    virtual mau_bench_if bus;
+
+    mau_reference model_new;
+    mau_reference model_old;
+
+    vector_record unchained_queue [$];
+    vector_record chained_queue [$];
+    report_record lane0_queue [$];
+    report_record lane1_queue [$];
+
+    // bench state
+    string  test_name;
+    bit     verbose = 1'b0;
+    real    period_ns = 1.0;
+    real    rp_period_ns = 10.0;
+    real    rp_phase_ns = 3.37;
+    longint cycle = 0;
+    int     errors = 0;
+    bit [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+    bit     checking = 1'b0;
+    int     offer_percent = 0;
+    int     ready_percent = 100;
+    bit     ready_low = 1'b0;
+    bit     previous_in_ready = 1'b0;
+    bit     previous_out_ready = 1'b0;
+    int     next_id = 0;
+    bit     strict_ok = 1'b0;
+    int     strict_epoch = 0;
+    bit     measuring = 1'b0;
+    int     measured_count = 0;
+    longint first_accept = -1;
+    longint last_accept = -1;
+    int     max_latency = 0;
+    int     max_chained_latency = 0;
+    int     accepted_total = 0;
+    int     delivered_total = 0;
+    int     reports_total = 0;
+    int     chained_accepted = 0;
+    int     latency_checked = 0;
+    int     ambiguous_total = 0;
+
+    // core reset window, in cycles
+    longint core_fall = NEVER;
+    longint core_rise = NEVER;
+
+    // register port
+    int     port_resets = 0;
+    bit     request_outstanding = 1'b0;
+    bit     request_is_read = 1'b0;
+    longint request_cycle = 0;
+    longint acknowledge_cycle = 0;
+    bit     previous_ack = 1'b0;
+    logic [31:0] previous_rdata = '0;
+
+    // write whose moment of effect is not yet pinned down
+    bit     pending_active = 1'b0;
+    bit     pending_memory = 1'b0;
+    longint pending_low = 0;
+    longint pending_high = NEVER;
+    int     pending_records = 0;
+
+    // traffic scenario
+    bit [95:0] templates [TEMPLATES];
+    int     id_container = 31;
+    int     miss_percent = 15;
+    int     focus_template = -1;
+    int     focus_percent = 0;
+
+    // configuration plan
+    bit [31:0] plan_control [4];
+    bit [31:0] plan_match_banks [4];
+    bit [31:0] plan_action_banks [4];
+    bit [31:0] plan_hit_mask [4];
+    bit [31:0] plan_miss_mask [4];
+    bit [31:0] plan_miss [4];
+    bit [31:0] plan_miss_index [4];
+    bit [31:0] plan_key_select [4];
+    bit [31:0] plan_lane [2];
+    bit [39:0] plan_seed [12];
+    bit [5:0]  plan_codes [4][2];
+    bit        row_used [12][256];
+
+    // helpers
+    function bit [31:0] random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[63:32] ^ random_state[31:0];
+    endfunction
+
+    function int below(int limit);
+      return int'(random32() % 32'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function bit [511:0] random_vector();
+      bit [511:0] vector;
+      for (int i = 0; i < 16; i++)
+        vector[32*i +: 32] = random32();
+      return vector;
+    endfunction
+
+    function void error(string message);
+      errors++;
+      $display("error: %s (cycle %0d, time %0t)", message, cycle, $realtime);
+      if (errors >= MAX_ERRORS) begin
+        $display("stopping after %0d errors", errors);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function int first_difference(bit [511:0] a, bit [511:0] b);
+      for (int c = 0; c < 32; c++)
+        if (a[16*c +: 16] != b[16*c +: 16])
+          return c;
+      return -1;
+    endfunction
+
+    // expectation
+    function bit candidate_allowed(vector_record record, int i);
+      longint low;
+      longint high;
+      if (record.ambiguous == 0)
+        return 1'b1;
+      low = record.low[i] > pending_low ? record.low[i] : pending_low;
+      high = record.high[i] < pending_high ? record.high[i] : pending_high;
+      return low < high;
+    endfunction
+
+    function bit record_matches(vector_record record, bit [511:0] data);
+      for (int i = 0; i < record.candidates; i++)
+        if (record.data[i] == data && candidate_allowed(record, i))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void resolve(vector_record record, bit [511:0] data);
+      longint low;
+      longint high;
+      if (record.ambiguous == 0)
+        return;
+      pending_records--;
+      low = NEVER;
+      high = -NEVER;
+      for (int i = 0; i < record.candidates; i++)
+        if (record.data[i] == data && candidate_allowed(record, i)) begin
+          if (record.low[i] < low)
+            low = record.low[i];
+          if (record.high[i] > high)
+            high = record.high[i];
+        end
+      if (low > pending_low)
+        pending_low = low;
+      if (high < pending_high)
+        pending_high = high;
+    endfunction
+
+    function void push_report(int lane, int id, longint due, bit [15:0] index, bit [13:0] bytes);
+      report_record report;
+      report = new;
+      report.id = id;
+      report.due = due;
+      report.strict = strict_ok;
+      report.epoch = strict_epoch;
+      report.index = index;
+      report.bytes = bytes;
+      if (lane == 0)
+        lane0_queue.push_back(report);
+      else
+        lane1_queue.push_back(report);
+    endfunction
+
+    function void add_candidate(vector_record record, vector_result_t result, longint low, longint high,
+                                          ref vector_result_t first);
+      int i;
+      if (result.unknown)
+        error($sformatf("bench: vector %0d needs a memory word that was never written", record.id));
+      if (record.candidates == 0)
+        first = result;
+      if (result.chain != first.chain || result.report != first.report || result.index != first.index
+          || result.bytes != first.bytes)
+        error($sformatf("bench: a pending write changes the chain or reports of vector %0d", record.id));
+      for (i = 0; i < record.candidates; i++)
+        if (record.data[i] == result.data) begin
+          if (low < record.low[i])
+            record.low[i] = low;
+          if (high > record.high[i])
+            record.high[i] = high;
+          return;
+        end
+      record.data[i] = result.data;
+      record.low[i] = low;
+      record.high[i] = high;
+      record.candidates++;
+    endfunction
+
+    function void accept(bit [511:0] data);
+      vector_record record;
+      vector_result_t first;
+      longint slot1;
+      longint slot2;
+      record = new;
+      record.id = next_id++;
+      record.accepted = cycle;
+      record.strict = strict_ok;
+      record.epoch = strict_epoch;
+      record.measured = measuring;
+      record.candidates = 0;
+      record.overtaken = 0;
+      slot1 = cycle + 1;
+      slot2 = cycle + 9;
+      if (!pending_active || slot1 >= pending_high) begin
+        record.ambiguous = 0;
+        add_candidate(record, model_new.run_vector(data), -NEVER, NEVER, first);
+      end else if (!pending_memory) begin
+        record.ambiguous = 1;
+        add_candidate(record, model_old.run_vector(data), slot1, NEVER, first);
+        add_candidate(record, model_new.run_vector(data), -NEVER, slot1, first);
+      end else begin
+        record.ambiguous = 1;
+        add_candidate(record, model_old.run_vector(data), slot2, NEVER, first);
+        add_candidate(record, run_split(model_old, model_new, data), slot1, slot2, first);
+        add_candidate(record, model_new.run_vector(data), -NEVER, slot1, first);
+      end
+      if (record.candidates == 1)
+        record.ambiguous = 0;
+      if (record.ambiguous) begin
+        pending_records++;
+        ambiguous_total++;
+      end
+      record.chained = first.chain;
+      if (record.chained) begin
+        chained_queue.push_back(record);
+        chained_accepted++;
+      end else begin
+        unchained_queue.push_back(record);
+      end
+      for (int l = 0; l < 2; l++)
+        if (first.report[l])
+          push_report(l, record.id, cycle + (model_new.lane_pass(l) == 1 ? 17 : 9), first.index[l], first.bytes[l]);
+      accepted_total++;
+      if (measuring) begin
+        if (first_accept < 0)
+          first_accept = cycle;
+        last_accept = cycle;
+        measured_count++;
+      end
+    endfunction
+
+    function string describe_output(bit [511:0] data);
+      string text;
+      int c;
+      text = $sformatf("id field %0d", data[16*id_container +: 16]);
+      if (unchained_queue.size() > 0) begin
+        c = first_difference(unchained_queue[0].data[0], data);
+        text = {text, $sformatf(", one-pass head %0d differs in container %0d (expected %h, seen %h)",
+                                unchained_queue[0].id, c, unchained_queue[0].data[0][16*c +: 16],
+                                data[16*c +: 16])};
+      end
+      if (chained_queue.size() > 0) begin
+        c = first_difference(chained_queue[0].data[0], data);
+        text = {text, $sformatf(", two-pass head %0d differs in container %0d (expected %h, seen %h)",
+                                chained_queue[0].id, c, chained_queue[0].data[0][16*c +: 16],
+                                data[16*c +: 16])};
+      end
+      foreach (unchained_queue[i])
+        if (i > 0 && record_matches(unchained_queue[i], data))
+          text = {text, $sformatf(", matches one-pass vector %0d at depth %0d", unchained_queue[i].id, i)};
+      foreach (chained_queue[i])
+        if (i > 0 && record_matches(chained_queue[i], data))
+          text = {text, $sformatf(", matches two-pass vector %0d at depth %0d", chained_queue[i].id, i)};
+      return text;
+    endfunction
+
+    function void take_output(bit [511:0] data);
+      vector_record record;
+      int latency;
+      int expected;
+      if (unchained_queue.size() > 0 && record_matches(unchained_queue[0], data)) begin
+        record = unchained_queue.pop_front();
+        foreach (chained_queue[i]) begin
+          if (chained_queue[i].id > record.id)
+            break;
+          chained_queue[i].overtaken++;
+          if (chained_queue[i].overtaken > 7)
+            error($sformatf("two-pass vector %0d overtaken by more than seven vectors", chained_queue[i].id));
+        end
+      end else if (chained_queue.size() > 0 && record_matches(chained_queue[0], data)) begin
+        record = chained_queue.pop_front();
+      end else begin
+        error($sformatf("hv_out vector not expected: %s", describe_output(data)));
+        if (unchained_queue.size() > 0 && unchained_queue[0].data[0][16*id_container +: 16] == data[16*id_container +: 16])
+          void'(unchained_queue.pop_front());
+        else if (chained_queue.size() > 0 && chained_queue[0].data[0][16*id_container +: 16] == data[16*id_container +: 16])
+          void'(chained_queue.pop_front());
+        return;
+      end
+      resolve(record, data);
+      delivered_total++;
+      latency = int'(cycle - record.accepted);
+      expected = record.chained ? 17 : 9;
+      if (record.strict && strict_ok && record.epoch == strict_epoch)
+        latency_checked++;
+      if (record.strict && strict_ok && record.epoch == strict_epoch && latency != expected)
+        error($sformatf("vector %0d left after %0d cycles, expected %0d", record.id, latency, expected));
+      if (record.measured) begin
+        if (record.chained && latency > max_chained_latency)
+          max_chained_latency = latency;
+        if (!record.chained && latency > max_latency)
+          max_latency = latency;
+      end
+    endfunction
+
+    function void take_report(int lane, bit [15:0] index, bit [13:0] bytes);
+      report_record report;
+      if ((lane == 0 ? lane0_queue.size() : lane1_queue.size()) == 0) begin
+        error($sformatf("lane %0d report not expected (index %h bytes %h)", lane, index, bytes));
+        return;
+      end
+      report = lane == 0 ? lane0_queue.pop_front() : lane1_queue.pop_front();
+      reports_total++;
+      if (report.index != index || report.bytes != bytes)
+        error($sformatf("lane %0d report of vector %0d: index %h bytes %h, expected index %h bytes %h",
+                        lane, report.id, index, bytes, report.index, report.bytes));
+      if (report.strict && strict_ok && report.epoch == strict_epoch && report.due != cycle)
+        error($sformatf("lane %0d report of vector %0d in cycle %0d, expected %0d", lane, report.id, cycle, report.due));
+    endfunction
+
+    function void flush_expected();
+      foreach (unchained_queue[i])
+        if (unchained_queue[i].ambiguous)
+          pending_records--;
+      foreach (chained_queue[i])
+        if (chained_queue[i].ambiguous)
+          pending_records--;
+      unchained_queue.delete();
+      chained_queue.delete();
+      lane0_queue.delete();
+      lane1_queue.delete();
+      model_new.core_reset();
+      model_old.core_reset();
+      strict_ok = 1'b1;
+      strict_epoch++;
+    endfunction
+
+    // one clk cycle: judge outputs, then drive inputs
+    function void step();
+      bit in_ready;
+      bit offer;
+      bit ready_next;
+      in_ready = bus.hv_in_ready === 1'b1;
+
+      if (checking) begin
+        if ($isunknown({bus.hv_in_ready, bus.hv_out_valid, bus.cnt0_valid, bus.cnt1_valid}))
+          error("control output unknown");
+        if (cycle >= core_fall + 5 && cycle <= core_rise + 4 && bus.hv_in_ready !== 1'b0)
+          error("hv_in_ready high during core reset");
+        if (cycle >= core_fall + 6 && cycle <= core_rise + 4
+            && (bus.hv_out_valid !== 1'b0 || bus.cnt0_valid !== 1'b0 || bus.cnt1_valid !== 1'b0))
+          error("hv_out_valid or a counter valid high during core reset");
+        if (bus.hv_out_valid === 1'b1) begin
+          if (!previous_out_ready)
+            error("hv_out_valid without hv_out_ready in the previous cycle");
+          take_output(bus.hv_out_data);
+        end
+        if (bus.cnt0_valid === 1'b1)
+          take_report(0, bus.cnt0_index, bus.cnt0_bytes);
+        if (bus.cnt1_valid === 1'b1)
+          take_report(1, bus.cnt1_index, bus.cnt1_bytes);
+        if (cycle == core_rise + 4)
+          flush_expected();
+      end
+
+      ready_next = !ready_low && chance(ready_percent);
+      if (!ready_next) begin
+        strict_ok = 1'b0;
+        strict_epoch++;
+      end
+      bus.hv_out_ready = ready_next;
+      previous_out_ready = ready_next;
+
+      offer = checking && previous_in_ready && offer_percent > 0 && chance(offer_percent);
+      if (offer && !previous_in_ready)
+        error("bench offered a vector without a promise");
+      bus.hv_in_valid = offer;
+      if (offer) begin
+        bus.hv_in_data = make_vector();
+        accept(bus.hv_in_data);
+      end else begin
+        bus.hv_in_data = random_vector();
+      end
+      previous_in_ready = checking && in_ready;
+    endfunction
+
+    // register port monitor
+    function void port_monitor();
+      if (checking && bus.rp_rst_n === 1'b1) begin
+        if ($isunknown(bus.rp_ack))
+          error("rp_ack unknown");
+        if (bus.rp_ack === 1'b1 && !previous_ack && !request_outstanding)
+          error("rp_ack rose without a request");
+        if (bus.rp_ack === 1'b1 && previous_ack && request_outstanding && request_is_read && bus.rp_rdata !== previous_rdata)
+          error("rp_rdata changed while rp_ack was high");
+      end
+      previous_ack = bus.rp_ack === 1'b1;
+      previous_rdata = bus.rp_rdata;
+    endfunction
+
+    // vectors
+    function bit [511:0] make_vector();
+      bit [511:0] vector;
+      int t;
+      vector = random_vector();
+      if (!chance(miss_percent)) begin
+        t = (focus_template >= 0 && chance(focus_percent)) ? focus_template : below(TEMPLATES);
+        vector[95:0] = templates[t];
+      end
+      vector[16*id_container +: 16] = 16'(next_id);
+      return vector;
+    endfunction
+
+    // register port master
+    // One process drives the port pins. Tasks hand it a command and wait, so a
+    // request that a port reset abandons never competes with the next one.
+    bit          command_valid = 1'b0;
+    bit          command_write;
+    bit [15:0]   command_address;
+    bit [31:0]   command_data;
+    bit [31:0]   command_read_data;
+    bit          command_done;
+
+    task port_master();
+      int resets;
+      longint start;
+      forever begin
+        while (!command_valid)
+          @(negedge bus.clk);
+        command_done = 1'b0;
+        command_read_data = '0;
+        resets = port_resets;
+        @(negedge bus.rp_clk);
+        start = cycle;
+        while (bus.rp_ack === 1'b1 && resets == port_resets && cycle - start <= 5000)
+          @(negedge bus.rp_clk);
+        if (bus.rp_ack === 1'b1 && resets == port_resets)
+          error("rp_ack stuck high before a request");
+        if (resets == port_resets && bus.rp_ack !== 1'b1) begin
+          bus.rp_write = command_write;
+          bus.rp_addr = command_address;
+          bus.rp_wdata = command_data;
+          bus.rp_req = 1'b1;
+          request_outstanding = 1'b1;
+          request_is_read = !command_write;
+          request_cycle = cycle;
+          @(negedge bus.rp_clk);
+          while (bus.rp_ack !== 1'b1 && resets == port_resets && cycle - request_cycle <= 20000)
+            @(negedge bus.rp_clk);
+          if (resets == port_resets && bus.rp_ack !== 1'b1) begin
+            error($sformatf("no acknowledge for %s of %h", command_write ? "write" : "read", command_address));
+            bus.rp_req = 1'b0;
+            request_outstanding = 1'b0;
+          end else if (resets == port_resets) begin
+            command_read_data = bus.rp_rdata;
+            acknowledge_cycle = cycle;
+            bus.rp_req = 1'b0;
+            @(negedge bus.rp_clk);
+            while (bus.rp_ack === 1'b1 && resets == port_resets && cycle - acknowledge_cycle <= 5000)
+              @(negedge bus.rp_clk);
+            if (bus.rp_ack === 1'b1 && resets == port_resets)
+              error("rp_ack stuck high after the request fell");
+            if (resets == port_resets) begin
+              request_outstanding = 1'b0;
+              command_done = 1'b1;
+            end
+            if (verbose)
+              $display("%0d: %s %h %h -> %h, acknowledged at %0d", cycle, command_write ? "write" : "read",
+                       command_address, command_data, command_read_data, acknowledge_cycle);
+          end
+        end
+        command_valid = 1'b0;
+      end
+    endtask
+
+    task port_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                               output bit [31:0] read_data, output bit done);
+      while (command_valid)
+        @(negedge bus.clk);
+      command_write = write;
+      command_address = address;
+      command_data = data;
+      command_valid = 1'b1;
+      while (command_valid)
+        @(negedge bus.clk);
+      read_data = command_read_data;
+      done = command_done;
+    endtask
+
+    task wait_settled();
+      longint start;
+      start = cycle;
+      while (pending_records > 0) begin
+        @(negedge bus.clk);
+        if (cycle - start > 20000) begin
+          error("vectors seen by a pending write never left");
+          return;
+        end
+      end
+    endtask
+
+    task write_register(bit [15:0] address, bit [31:0] data);
+      bit [31:0] unused;
+      bit done;
+      if (!changes_lookups(address)) begin
+        model_new.write(address, data);
+        model_old.write(address, data);
+        port_access(1'b1, address, data, unused, done);
+        return;
+      end
+      model_new.write(address, data);
+      pending_active = 1'b1;
+      pending_memory = address >= 16'h1000;
+      pending_low = cycle;
+      pending_high = NEVER;
+      port_access(1'b1, address, data, unused, done);
+      if (done && acknowledge_cycle + 1 < pending_high)
+        pending_high = acknowledge_cycle + 1;
+      if (pending_low >= pending_high)
+        error($sformatf("write of %h: vectors saw it both before and after its acknowledge", address));
+      wait_settled();
+      pending_active = 1'b0;
+      pending_high = NEVER;
+      model_old.write(address, data);
+    endtask
+
+    task read_register(bit [15:0] address);
+      bit [31:0] data;
+      bit [31:0] expected;
+      bit [31:0] known;
+      bit done;
+      port_access(1'b0, address, 32'h0, data, done);
+      expected = model_new.read(address, known);
+      if (done && ((data ^ expected) & known) != 0)
+        error($sformatf("read of %h returned %h, expected %h (known bits %h)", address, data, expected, known));
+    endtask
+
+    // read a location that may hold either of two values, and adopt it
+    task read_either(bit [15:0] address, bit [31:0] first, bit [31:0] second);
+      bit [31:0] data;
+      bit done;
+      port_access(1'b0, address, 32'h0, data, done);
+      if (!done)
+        return;
+      if (data != first && data != second)
+        error($sformatf("read of %h returned %h, expected %h or %h", address, data, first, second));
+      model_new.settle(address, data);
+      model_old.settle(address, data);
+    endtask
+
+    function bit [31:0] model_value(bit [15:0] address);
+      bit [31:0] known;
+      return model_new.read(address, known);
+    endfunction
+
+    // traffic control
+    task wait_cycles(int count);
+      repeat (count) @(negedge bus.clk);
+    endtask
+
+    task drain();
+      longint start;
+      int quiet;
+      offer_percent = 0;
+      ready_low = 1'b0;
+      ready_percent = 100;
+      start = cycle;
+      quiet = 0;
+      while (quiet < 24) begin
+        @(negedge bus.clk);
+        if (unchained_queue.size() == 0 && chained_queue.size() == 0 && lane0_queue.size() == 0
+            && lane1_queue.size() == 0)
+          quiet++;
+        else
+          quiet = 0;
+        if (cycle - start > 20000) begin
+          error($sformatf("pipeline did not drain: %0d one-pass, %0d two-pass, %0d and %0d reports outstanding",
+                          unchained_queue.size(), chained_queue.size(), lane0_queue.size(), lane1_queue.size()));
+          flush_expected();
+          return;
+        end
+      end
+      strict_ok = 1'b1;
+    endtask
+
+    task run_vectors(int count, int offer_rate, int ready_rate);
+      int target;
+      longint start;
+      if (verbose)
+        $display("%0d: %0d vectors, offered %0d%%, ready %0d%%", cycle, count, offer_rate, ready_rate);
+      target = accepted_total + count;
+      offer_percent = offer_rate;
+      ready_percent = ready_rate;
+      start = cycle;
+      // A loop with a timing control must not end in break: Verilator then
+      // drops the stores made before it.
+      while (accepted_total < target && cycle - start <= 100 * count + 2000)
+        @(negedge bus.clk);
+      if (accepted_total < target)
+        error("upstream could not deliver the vectors");
+      offer_percent = 0;
+    endtask
+
+    // resets
+    task core_reset_pulse(int cycles, real fraction);
+      @(posedge bus.clk);
+      #(fraction * period_ns);
+      bus.rst_n = 1'b0;
+      core_fall = cycle;
+      core_rise = NEVER;
+      #(cycles * period_ns);
+      bus.rst_n = 1'b1;
+      core_rise = cycle;
+    endtask
+
+    task port_reset_pulse(int cycles, real fraction);
+      @(posedge bus.rp_clk);
+      #(fraction * rp_period_ns);
+      bus.rp_rst_n = 1'b0;
+      bus.rp_req = 1'b0;
+      request_outstanding = 1'b0;
+      port_resets++;
+      model_new.port_reset();
+      model_old.port_reset();
+      #(cycles * rp_period_ns);
+      bus.rp_rst_n = 1'b1;
+    endtask
+
+    task both_resets(int core_cycles, int port_cycles, real fraction);
+      fork
+        core_reset_pulse(core_cycles, fraction);
+        begin
+          @(posedge bus.clk);
+          #(fraction * period_ns);
+          bus.rp_rst_n = 1'b0;
+          bus.rp_req = 1'b0;
+          request_outstanding = 1'b0;
+          port_resets++;
+          model_new.port_reset();
+          model_old.port_reset();
+          #(port_cycles * rp_period_ns);
+          bus.rp_rst_n = 1'b1;
+        end
+      join
+    endtask
+
+    task initial_reset(bit minimum);
+      real start;
+      bus.rst_n = 1'b0;
+      bus.rp_rst_n = 1'b0;
+      core_fall = 0;
+      core_rise = NEVER;
+      start = minimum ? 0.2 + 0.6 * (below(100) / 100.0) : 0.0;
+      if (minimum) begin
+        bus.rst_n = 1'b1;
+        bus.rp_rst_n = 1'b1;
+        #(start);
+        bus.rst_n = 1'b0;
+        bus.rp_rst_n = 1'b0;
+      end
+      model_new.core_reset();
+      model_old.core_reset();
+      model_new.port_reset();
+      model_old.port_reset();
+      fork
+        begin
+          #((minimum ? 4 : 12) * period_ns);
+          bus.rst_n = 1'b1;
+          core_rise = cycle;
+        end
+        begin
+          #((minimum ? 4 : 6) * rp_period_ns);
+          bus.rp_rst_n = 1'b1;
+        end
+        begin
+          wait_cycles(3);
+          checking = 1'b1;
+        end
+      join
+      while (cycle <= core_rise + 6)
+        @(negedge bus.clk);
+      @(negedge bus.rp_clk);
+    endtask
+
+    // memories that every configuration uses
+    task init_memories();
+      for (int r = 0; r < INSTRUCTION_WORDS; r++) begin
+        int count;
+        count = r == 0 ? 7 : 1 + below(3);
+        for (int k = 0; k < count; k++)
+          write_register(instruction_address(r, r == 0 ? k : below(7)), random32());
+        write_register(instruction_address(r, 7), random32());
+      end
+      for (int b = 0; b < ACTION_BANKS; b++)
+        for (int r = 0; r < ACTION_ROWS; r++) begin
+          write_register(action_address(b, r, 0), random32());
+          write_register(action_address(b, r, 1), random32());
+        end
+    endtask
+
+    // configuration plans
+    function bit [31:0] random_mask(int density);
+      bit [31:0] mask;
+      case (density)
+        0: mask = random32() & random32() & random32();
+        1: mask = random32() & random32();
+        default: mask = random32();
+      endcase
+      mask[id_container] = 1'b0;
+      return mask;
+    endfunction
+
+    function bit [31:0] random_key_select();
+      bit [31:0] select;
+      select = '0;
+      for (int j = 0; j < 5; j++)
+        select[6*j +: 6] = 6'(below(12));
+      return select;
+    endfunction
+
+    function bit [31:0] control_word(bit pass, bit key, int predicate, int table_j);
+      bit [31:0] control;
+      control = '0;
+      control[0] = 1'b1;
+      control[1] = pass;
+      control[2] = key;
+      control[3] = predicate == 1 || predicate == 3;
+      control[4] = predicate == 2 || predicate == 3;
+      control[6:5] = 2'(table_j);
+      return control;
+    endfunction
+
+    // codes in disjoint bits of the sixteen written instruction words
+    function void plan_code_fields(bit overlap);
+      for (int p = 0; p < 2; p++) begin
+        int members [$];
+        int width;
+        for (int t = 0; t < 4; t++)
+          if (plan_control[t][0] && plan_control[t][1] == p[0])
+            members.push_back(t);
+        if (members.size() == 0)
+          continue;
+        width = 4 / members.size();
+        foreach (members[i]) begin
+          int t;
+          bit [3:0] field;
+          t = members[i];
+          field = 4'(((1 << width) - 1) << (width * i));
+          for (int k = 0; k < 2; k++) begin
+            plan_codes[t][k] = 6'(random32() & field);
+            if (plan_codes[t][k] == 0)
+              plan_codes[t][k] = 6'(field & -field);
+            if (overlap)
+              plan_codes[t][k] = 6'(below(16));
+          end
+          plan_miss[t] = {16'h0, 8'(below(ACTION_ROWS)), 2'b00, 6'(overlap ? below(16) : random32() & field)};
+        end
+      end
+    endfunction
+
+    function void plan_shape(int shape, int tables);
+      int first_pass [$];
+      bit second_seen;
+      for (int t = 0; t < 4; t++) begin
+        plan_control[t] = '0;
+        plan_match_banks[t] = '0;
+        plan_action_banks[t] = '0;
+        plan_hit_mask[t] = '0;
+        plan_miss_mask[t] = '0;
+        plan_miss[t] = '0;
+        plan_miss_index[t] = '0;
+        plan_codes[t][0] = '0;
+        plan_codes[t][1] = '0;
+      end
+      for (int i = 0; i < 4; i++)
+        plan_key_select[i] = random_key_select();
+      for (int b = 0; b < 12; b++)
+        plan_seed[b] = shape == SHAPE_SMALL ? 40'h0 : {random32(), random32()};
+      id_container = 6 + below(26);
+      miss_percent = 15;
+      for (int i = 0; i < TEMPLATES; i++)
+        templates[i] = {random32(), random32(), random32()};
+
+      case (shape)
+        SHAPE_FIRST_PASS: begin
+          plan_control[0] = control_word(0, 0, 0, 0);
+          plan_control[1] = control_word(0, 1, 0, 0);
+          plan_match_banks[0] = 12'b0000_0000_0011;
+          plan_match_banks[1] = 12'b0000_0000_0100;
+          plan_action_banks[0] = 8'b0000_0111;
+          plan_action_banks[1] = 8'b1100_1000;
+        end
+        SHAPE_ALL_CHAIN: begin
+          plan_control[0] = control_word(0, 0, 0, 0);
+          plan_control[1] = control_word(1, 1, 0, 0);
+          plan_match_banks[0] = 12'b0000_0000_0011;
+          plan_match_banks[1] = 12'b0000_0011_0000;
+          plan_action_banks[0] = 8'b0000_0011;
+          plan_action_banks[1] = 8'b0011_0100;
+        end
+        SHAPE_MIXED: begin
+          plan_control[0] = control_word(0, 0, 0, 0);
+          plan_control[1] = control_word(0, 1, 0, 0);
+          plan_control[2] = control_word(1, 0, 1, 0);
+          plan_control[3] = control_word(1, 1, 1, 1);
+          plan_match_banks[0] = 12'b0000_0000_0011;
+          plan_match_banks[1] = 12'b0000_0000_0100;
+          plan_match_banks[2] = 12'b0000_0011_0000;
+          plan_match_banks[3] = 12'b0000_0100_0000;
+          plan_action_banks[0] = 8'b0000_0011;
+          plan_action_banks[1] = 8'b0000_0100;
+          plan_action_banks[2] = 8'b0011_0000;
+          plan_action_banks[3] = 8'b1100_0010;
+        end
+        SHAPE_WRITES: begin
+          plan_control[0] = control_word(0, 0, 0, 0);
+          plan_control[1] = control_word(0, 1, 0, 0);
+          plan_control[2] = control_word(1, 0, 1, 1);
+          plan_match_banks[0] = 12'b0000_0000_0011;
+          plan_match_banks[1] = 12'b0000_0000_1100;
+          plan_match_banks[2] = 12'b0000_0011_0000;
+          plan_action_banks[0] = 8'b0000_0011;
+          plan_action_banks[1] = 8'b0000_0000;
+          plan_action_banks[2] = 8'b0011_0100;
+        end
+        SHAPE_SMALL: begin
+          plan_control[0] = control_word(0, 0, 0, 0);
+          plan_control[1] = control_word(1, 0, 1, 0);
+          plan_match_banks[0] = 12'b0000_0000_0001;
+          plan_match_banks[1] = 12'b0000_0000_0010;
+          plan_action_banks[0] = 8'b0000_0001;
+          plan_action_banks[1] = 8'b0000_0010;
+          plan_key_select[1] = '0;
+          plan_key_select[3] = '0;
+          plan_key_select[2] = plan_key_select[0];
+        end
+        default: begin
+          second_seen = 1'b0;
+          for (int t = 0; t < tables; t++) begin
+            bit pass;
+            int predicate;
+            int table_j;
+            pass = t == 0 ? 1'b0 : bit'(below(2));
+            if (t == tables - 1 && t > 0 && !second_seen)
+              pass = 1'b1;
+            second_seen |= pass;
+            predicate = pass ? below(4) : (chance(10) ? 1 + below(3) : 0);
+            table_j = (pass && chance(80)) ? first_pass[below(first_pass.size())] : below(tables);
+            if (!pass)
+              first_pass.push_back(t);
+            plan_control[t] = control_word(pass, bit'(below(2)), predicate, table_j);
+            for (int k = 0; k < 1 + below(3); k++)
+              plan_match_banks[t][below(12)] = 1'b1;
+            if (chance(20))
+              plan_match_banks[t] |= plan_match_banks[below(t + 1)];
+            for (int k = 0; k < below(3); k++)
+              plan_action_banks[t][below(8)] = 1'b1;
+          end
+          if (tables > 2 && chance(30))
+            plan_control[1 + below(tables - 1)][0] = 1'b0;
+        end
+      endcase
+
+      for (int t = 0; t < 4; t++) begin
+        if (!plan_control[t][0] && shape != SHAPE_RANDOM)
+          continue;
+        plan_hit_mask[t] = random_mask(below(3));
+        plan_miss_mask[t] = random_mask(below(2));
+        plan_miss_index[t] = {16'h0, 16'(random32())};
+      end
+      plan_code_fields(shape == SHAPE_RANDOM && chance(15));
+
+      for (int l = 0; l < 2; l++) begin
+        bit [31:0] lane;
+        lane = '0;
+        lane[0] = shape == SHAPE_WRITES ? 1'b0 : (shape == SHAPE_RANDOM ? bit'(below(4) != 0) : 1'b1);
+        lane[2:1] = 2'(shape == SHAPE_RANDOM ? below(tables) : (shape == SHAPE_MIXED ? 2 * l + below(2) : l));
+        lane[8:4] = 5'(below(32));
+        plan_lane[l] = lane;
+      end
+    endfunction
+
+    task write_if_changed(bit [15:0] address, bit [31:0] data);
+      if (model_value(address) != (data & register_mask(address)))
+        write_register(address, data);
+    endtask
+
+    task apply_plan();
+      for (int t = 0; t < 4; t++) begin
+        write_if_changed(16'h10 + 8 * t, plan_control[t]);
+        write_if_changed(16'h11 + 8 * t, plan_match_banks[t]);
+        write_if_changed(16'h12 + 8 * t, plan_action_banks[t]);
+        write_if_changed(16'h13 + 8 * t, plan_hit_mask[t]);
+        write_if_changed(16'h14 + 8 * t, plan_miss_mask[t]);
+        write_if_changed(16'h15 + 8 * t, plan_miss[t]);
+        write_if_changed(16'h16 + 8 * t, plan_miss_index[t]);
+      end
+      for (int i = 0; i < 4; i++)
+        write_if_changed(16'h30 + i, plan_key_select[i]);
+      for (int b = 0; b < 12; b++) begin
+        write_if_changed(16'h40 + 2 * b, plan_seed[b][31:0]);
+        write_if_changed(16'h41 + 2 * b, {24'h0, plan_seed[b][39:32]});
+      end
+      for (int l = 0; l < 2; l++)
+        write_if_changed(16'h38 + l, plan_lane[l]);
+    endtask
+
+    function bit [511:0] template_vector(int i);
+      bit [511:0] vector;
+      vector = '0;
+      vector[95:0] = templates[i];
+      return vector;
+    endfunction
+
+    function bit [39:0] template_key(int t, int i);
+      pass_result_t first;
+      bit pass;
+      pass = model_new.table_pass(t);
+      if (!pass)
+        return model_new.build_key(template_vector(i), 0, model_new.table_key(t));
+      first = model_new.run_pass(template_vector(i), 0, '0, '0);
+      return model_new.build_key(first.data, 1, model_new.table_key(t));
+    endfunction
+
+    task write_entry(int bank, bit [7:0] row, bit [63:0] word);
+      write_register(match_address(bank, row, 0), word[31:0]);
+      write_register(match_address(bank, row, 1), word[63:32]);
+    endtask
+
+    function bit [63:0] entry_word(int t, bit [39:0] key);
+      bit [63:0] word;
+      word[63] = 1'b1;
+      word[62:23] = key;
+      word[22:17] = plan_codes[t][below(2)];
+      word[16:9] = 8'(below(ACTION_ROWS));
+      word[8:0] = 9'(random32());
+      return word;
+    endfunction
+
+    // entries for the templates, in the banks each table owns
+    task install_entries(int percent);
+      foreach (row_used[b, r])
+        row_used[b][r] = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        int banks [$];
+        bit pass;
+        if (!model_new.table_enable(t))
+          continue;
+        pass = model_new.table_pass(t);
+        for (int b = 0; b < 12; b++)
+          if (model_new.match_owner(b, pass) == t)
+            banks.push_back(b);
+        if (banks.size() == 0)
+          continue;
+        for (int i = 0; i < TEMPLATES; i++) begin
+          bit [39:0] key;
+          int copies;
+          if (!chance(percent))
+            continue;
+          key = template_key(t, i);
+          copies = chance(20) ? 2 : 1;
+          for (int k = 0; k < copies; k++) begin
+            int bank;
+            bit [7:0] row;
+            bit [63:0] word;
+            bank = banks[below(banks.size())];
+            row = fold_hash(key, model_new.seed(bank));
+            if (row_used[bank][row])
+              continue;
+            row_used[bank][row] = 1'b1;
+            word = entry_word(t, key);
+            if (chance(8))
+              word[63] = 1'b0;
+            write_entry(bank, row, word);
+          end
+        end
+      end
+    endtask
+
+    task configure(int shape, int tables);
+      if (verbose)
+        $display("%0d: configuration of shape %0d with %0d tables", cycle, shape, tables);
+      drain();
+      plan_shape(shape, tables);
+      apply_plan();
+      install_entries(70);
+    endtask
+
+    // checks every configuration register against the model
+    task read_configuration();
+      for (int t = 0; t < 4; t++)
+        for (int k = 0; k < 8; k++)
+          read_register(16'(16'h10 + 8 * t + k));
+      for (int a = 16'h30; a < 16'h3A; a++)
+        read_register(16'(a));
+    endtask
+
+    // tests
+    task test_workload();
+      int rate;
+      int chained_rate;
+      init_memories();
+
+      configure(SHAPE_FIRST_PASS, 2);
+      measuring = 1'b1;
+      measured_count = 0;
+      first_accept = -1;
+      run_vectors(4100, 100, 100);
+      measuring = 1'b0;
+      rate = int'((1000 * longint'(measured_count - 1)) / (last_accept - first_accept));
+      $display("one-pass: %0d vectors from cycle %0d to %0d", measured_count, first_accept, last_accept);
+      drain();
+
+      configure(SHAPE_ALL_CHAIN, 2);
+      measuring = 1'b1;
+      measured_count = 0;
+      first_accept = -1;
+      run_vectors(4100, 100, 100);
+      measuring = 1'b0;
+      chained_rate = int'((1000 * longint'(measured_count - 1)) / (last_accept - first_accept));
+      $display("two-pass: %0d vectors from cycle %0d to %0d", measured_count, first_accept, last_accept);
+      drain();
+
+      $display("FIGURE latency_cycles %0d", max_latency);
+      $display("FIGURE chained_latency_cycles %0d", max_chained_latency);
+      $display("FIGURE vectors_per_kcycle %0d", rate);
+      $display("FIGURE chained_vectors_per_kcycle %0d", chained_rate);
+      if (max_latency != 9 || max_chained_latency != 17)
+        error("workload latency differs from 9 and 17 cycles");
+      if (rate < 999 || chained_rate < 499)
+        error("workload throughput below the specification's");
+    endtask
+
+    task test_tables();
+      int order [5] = '{2, 4, 1, 3, 0};
+      init_memories();
+      for (int round = 0; round < 5; round++) begin
+        int tables;
+        tables = order[round] == 0 ? 1 + below(4) : order[round];
+        configure(SHAPE_RANDOM, tables);
+        read_configuration();
+        run_vectors(500, 90, 100);
+        drain();
+      end
+    endtask
+
+    task test_chaining();
+      init_memories();
+      configure(SHAPE_MIXED, 4);
+      run_vectors(1500, 100, 100);
+      configure(SHAPE_ALL_CHAIN, 2);
+      run_vectors(600, 100, 100);
+      configure(SHAPE_RANDOM, 3);
+      run_vectors(600, 100, 100);
+      drain();
+    endtask
+
+    task test_backpressure();
+      init_memories();
+      for (int round = 0; round < 3; round++) begin
+        configure(round == 1 ? SHAPE_ALL_CHAIN : SHAPE_MIXED, 4);
+        offer_percent = 70 + below(31);
+        repeat (30) begin
+          int mode;
+          mode = below(5);
+          ready_percent = mode == 0 ? 0 : mode == 1 ? 30 : mode == 2 ? 70 : mode == 3 ? 90 : 100;
+          wait_cycles(20 + below(60));
+        end
+        drain();
+      end
+    endtask
+
+    // writes and reads under full-rate traffic
+    task test_register_traffic();
+      init_memories();
+      configure(SHAPE_WRITES, 3);
+      focus_percent = 60;
+      offer_percent = 100;
+      ready_percent = 100;
+      wait_cycles(50);
+      for (int op = 0; op < 48; op++) begin
+        int choice;
+        choice = below(100);
+        if (choice < 30) begin
+          int t;
+          int i;
+          int bank;
+          bit [7:0] row;
+          bit [39:0] key;
+          bit [63:0] word;
+          t = below(2) == 0 ? 0 : 2;
+          i = below(TEMPLATES);
+          key = template_key(t, i);
+          bank = t == 0 ? below(2) : 4 + below(2);
+          row = fold_hash(key, model_new.seed(bank));
+          focus_template = i;
+          word = entry_word(t, key);
+          if (chance(25))
+            word[63] = 1'b0;
+          write_entry(bank, row, word);
+        end else if (choice < 42) begin
+          int bank;
+          bank = below(2) == 0 ? below(2) : 4 + below(2);
+          write_register(action_address(bank, below(ACTION_ROWS), 0), random32());
+          write_register(action_address(bank, below(ACTION_ROWS), 1), random32());
+        end else if (choice < 52) begin
+          int r;
+          r = below(INSTRUCTION_WORDS);
+          write_register(instruction_address(r, below(7)), random32());
+          write_register(instruction_address(r, 7), random32());
+        end else if (choice < 70) begin
+          int t;
+          int field;
+          t = below(2) == 0 ? 0 : 2;
+          field = below(3);
+          if (field == 0)
+            write_register(16'h13 + 8 * t, random_mask(1));
+          else if (field == 1)
+            write_register(16'h14 + 8 * t, random_mask(1));
+          else
+            write_register(16'h15 + 8 * t, {16'h0, 8'(below(ACTION_ROWS)), 2'b00, 6'(plan_codes[t][below(2)])});
+        end else if (choice < 74) begin
+          bit [15:0] unlisted [8] = '{16'h0000, 16'h0001, 16'h0017, 16'h002F, 16'h0035, 16'h003C, 16'h0060, 16'h0ABC};
+          write_register(unlisted[below(8)], random32());
+        end else if (choice < 87) begin
+          bit [15:0] address;
+          address = chance(70) ? 16'(16'h10 + below(16'h48)) : 16'(below(16'h1000));
+          read_register(address);
+        end else begin
+          int kind;
+          kind = below(3);
+          if (kind == 0) begin
+            int t;
+            int bank;
+            t = below(2) == 0 ? 0 : 2;
+            bank = t == 0 ? below(2) : 4 + below(2);
+            read_register(match_address(bank, fold_hash(template_key(t, below(TEMPLATES)), model_new.seed(bank)),
+                                        below(2)));
+          end
+          else if (kind == 1)
+            read_register(action_address(below(8), below(ACTION_ROWS), below(2)));
+          else
+            read_register(instruction_address(below(INSTRUCTION_WORDS), below(8)));
+        end
+      end
+      focus_template = -1;
+      drain();
+      read_configuration();
+    endtask
+
+    // core reset in mid-traffic and during a long stall
+    task test_core_reset();
+      init_memories();
+      plan_shape(SHAPE_SMALL, 2);
+      apply_plan();
+      install_entries(70);
+      for (int k = 0; k < 18; k++) begin
+        drain();
+        apply_plan();
+        offer_percent = 100;
+        ready_percent = 100;
+        while (chained_queue.size() == 0)
+          @(negedge bus.clk);
+        wait_cycles(k);
+        fork
+          core_reset_pulse(k % 4 == 3 ? 4 + below(4) : 4, 0.1 + 0.2 * (k % 5));
+          begin
+            while (bus.rst_n !== 1'b0)
+              @(negedge bus.clk);
+            while (bus.rst_n !== 1'b1)
+              @(negedge bus.clk);
+            read_register(16'h0010);
+          end
+        join
+        wait_cycles(40);
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        drain();
+        apply_plan();
+        offer_percent = 100;
+        ready_percent = 100;
+        wait_cycles(30);
+        ready_low = 1'b1;
+        wait_cycles(20 + 25 * k);
+        core_reset_pulse(4, 0.3 + 0.15 * k);
+        wait_cycles(10);
+        ready_low = 1'b0;
+        read_register(16'h0011);
+        wait_cycles(40);
+      end
+      drain();
+    endtask
+
+    // an access whose effect on its target is in doubt; the target never affects traffic
+    function bit [15:0] idle_target(int kind);
+      case (kind)
+        0: return match_address(10 + below(2), below(256), 1);
+        1: return action_address(below(8), ACTION_ROWS + below(200), 1);
+        2: return instruction_address(INSTRUCTION_WORDS + below(48), 7);
+        default: return 16'(16'h0054 + below(4));
+      endcase
+    endfunction
+
+    // a write that a register port reset may have cut short
+    task check_doubtful(bit [15:0] address, bit [31:0] previous, bit [31:0] updated);
+      model_new.forget(address);
+      model_old.forget(address);
+      read_either(address, previous, updated & (address < 16'h1000 ? register_mask(address) : 32'hFFFF_FFFF));
+    endtask
+
+    task test_port_reset();
+      init_memories();
+      configure(SHAPE_MIXED, 4);
+      offer_percent = 100;
+      ready_percent = 100;
+
+      for (int k = 0; k < 12; k++) begin
+        bit [15:0] target;
+        bit [31:0] previous;
+        bit [31:0] data;
+        bit [31:0] unused;
+        bit done;
+        int kind;
+        ready_percent = k % 3 == 2 ? 60 : 100;
+        kind = k % 5;
+        target = idle_target(kind % 4);
+        previous = model_value(target);
+        data = random32();
+        fork
+          begin
+            if (kind == 4) begin
+              port_access(1'b0, match_address(below(6), below(256), 0), 32'h0, unused, done);
+            end else begin
+              port_access(1'b1, target, data, unused, done);
+            end
+          end
+          begin
+            while (bus.rp_req !== 1'b1)
+              @(negedge bus.clk);
+            repeat (k % 7) @(posedge bus.rp_clk);
+            port_reset_pulse(4, 0.2 + 0.3 * (k % 3));
+          end
+        join
+        read_register(16'h0013);
+        if (kind != 4)
+          check_doubtful(target, previous, data);
+        wait_cycles(20);
+      end
+
+      for (int k = 0; k < 3; k++) begin
+        bit [15:0] target;
+        bit [31:0] previous;
+        bit [31:0] data;
+        bit [31:0] unused;
+        bit done;
+        ready_percent = 100;
+        offer_percent = 100;
+        wait_cycles(20);
+        ready_low = 1'b1;
+        wait_cycles(30);
+        target = idle_target(k);
+        previous = model_value(target);
+        data = random32();
+        fork
+          begin
+            if (k == 2) begin
+              port_access(1'b0, action_address(below(8), below(ACTION_ROWS), 1), 32'h0, unused, done);
+            end else begin
+              port_access(1'b1, target, data, unused, done);
+            end
+          end
+          begin
+            repeat (10) @(posedge bus.rp_clk);
+            port_reset_pulse(4, 0.45);
+          end
+        join
+        fork
+          read_register(16'h0013 + 8 * 16'(k));
+          begin
+            repeat (12) @(posedge bus.rp_clk);
+            ready_low = 1'b0;
+          end
+        join
+        if (k != 2)
+          check_doubtful(target, previous, data);
+      end
+      drain();
+      read_configuration();
+    endtask
+
+    // one access of a kind, with its expected outcome checked afterwards
+    task transfer_with_reset(int kind, int offset, bit core, bit port, real fraction);
+      bit [15:0] target;
+      bit [15:0] staged;
+      bit [31:0] previous;
+      bit [31:0] previous_staged;
+      bit [31:0] known;
+      bit [31:0] known_staged;
+      bit [31:0] data;
+      bit [31:0] low;
+      bit [31:0] read_data;
+      bit [31:0] seen;
+      bit [31:0] seen_staged;
+      bit done;
+      bit write;
+      case (kind)
+        0: target = match_address(below(12), below(256), 1);
+        1: target = action_address(below(8), below(256), 1);
+        2: target = instruction_address(below(64), 7);
+        3: target = 16'(16'h0011 + 8 * below(4) + below(6));
+        4: target = 16'(16'h0011 + 8 * below(4) + below(6));
+        5: target = match_address(below(12), below(256), below(2));
+        default: target = instruction_address(below(64), below(7));
+      endcase
+      write = kind <= 3 || kind == 6;
+      staged = kind == 2 ? target - 16'd7 : target - 16'd1;
+      data = random32();
+      low = random32();
+      if (kind <= 2)
+        write_register(staged, low);
+      previous = model_new.read(target, known);
+      previous_staged = model_new.read(staged, known_staged);
+      if (write && !port) begin
+        model_new.write(target, data);
+        model_old.write(target, data);
+      end
+
+      fork
+        port_access(write, target, data, read_data, done);
+        begin
+          while (bus.rp_req !== 1'b1)
+            @(negedge bus.clk);
+          repeat (offset) @(negedge bus.clk);
+          if (core && port)
+            both_resets(4, 4, fraction);
+          else if (core)
+            core_reset_pulse(4, fraction);
+          else
+            port_reset_pulse(4, fraction);
+          if (port)
+            read_register(16'h0001);
+        end
+      join
+      wait_cycles(12);
+
+      if (kind == 3) begin
+        // a configuration write lands before or after the core reset
+        model_new.settle(target, previous);
+        model_old.settle(target, previous);
+        read_either(target, core ? 32'h0 : previous, data & register_mask(target));
+      end else if (kind <= 2 && port) begin
+        // cut short: the whole word is either old or new
+        model_new.forget(target);
+        model_old.forget(target);
+        port_access(1'b0, target, 32'h0, seen, done);
+        port_access(1'b0, staged, 32'h0, seen_staged, done);
+        if (!(seen == data && seen_staged == low)
+            && !(((seen ^ previous) & known) == 0 && ((seen_staged ^ previous_staged) & known_staged) == 0))
+          error($sformatf("word at %h after an interrupted write: %h %h, neither old (%h %h) nor new (%h %h)",
+                          target, seen, seen_staged, previous, previous_staged, data, low));
+        model_new.settle(target, seen);
+        model_old.settle(target, seen);
+        model_new.settle(staged, seen_staged);
+        model_old.settle(staged, seen_staged);
+      end else if (kind <= 2) begin
+        read_register(target);
+        read_register(staged);
+      end else if (kind == 4 && done && read_data != previous && read_data != 0) begin
+        error($sformatf("read of %h across a core reset returned %h, expected %h or 0", target, read_data, previous));
+      end else if (kind == 5 && done && ((read_data ^ previous) & known) != 0) begin
+        error($sformatf("read of %h across a core reset returned %h, expected %h", target, read_data, previous));
+      end else if (kind == 6 && !port) begin
+        write_register(instruction_address((target - 16'h6000) >> 3, 7), random32());
+        read_register(target);
+      end
+    endtask
+
+    // core reset in every clk cycle of a memory write, then other accesses and the port reset
+    task test_reset_transfer();
+      offer_percent = 50;
+      ready_percent = 90;
+      for (int i = 0; i < 102; i++) begin
+        int kind;
+        int offset;
+        bit core;
+        bit port;
+        real fraction;
+        if (i < 64) begin
+          kind = i % 3;
+          offset = i;
+          core = 1'b1;
+          port = 1'b0;
+          fraction = 0.15 + 0.1 * (i % 8);
+        end else if (i < 80) begin
+          kind = 3 + (i - 64) % 4;
+          offset = 4 * (i - 64);
+          core = 1'b1;
+          port = 1'b0;
+          fraction = 0.35;
+        end else if (i < 96) begin
+          kind = (i - 80) % 4;
+          offset = 10 * ((i - 80) / 2);
+          core = 1'b0;
+          port = 1'b1;
+          fraction = i % 2 ? 0.7 : 0.2;
+        end else begin
+          kind = (i - 96) % 4;
+          offset = 7 * (i - 96) + 1;
+          core = 1'b1;
+          port = 1'b1;
+          fraction = 0.55;
+        end
+        transfer_with_reset(kind, offset, core, port, fraction);
+      end
+      drain();
+    endtask
+
+    // both resets at their minimum length from a random start, then from busy states
+    task test_reset_start();
+      read_register(16'h0000);
+      read_register(16'h0001);
+      read_configuration();
+      write_register(action_address(7, 200, 1), random32());
+      read_register(action_address(7, 200, 0));
+      read_register(action_address(7, 200, 1));
+
+      init_memories();
+      configure(SHAPE_MIXED, 4);
+      run_vectors(300, 100, 100);
+      for (int k = 0; k < 5; k++) begin
+        bit [31:0] unused;
+        bit done;
+        drain();
+        apply_plan();
+        offer_percent = 100;
+        ready_percent = 70;
+        wait_cycles(25 + 3 * k);
+        ready_low = k % 2 == 1;
+        wait_cycles(15);
+        fork
+          port_access(1'b0, match_address(0, below(256), 1), 32'h0, unused, done);
+          begin
+            repeat (2 + k) @(posedge bus.rp_clk);
+            both_resets(4, 4, 0.1 + 0.2 * k);
+          end
+        join
+        ready_low = 1'b0;
+        wait_cycles(10);
+        read_register(16'h0010 + 8 * 16'(k % 4));
+        write_register(action_address(7, 201 + k, 1), random32());
+        read_register(action_address(7, 201 + k, 0));
+        wait_cycles(30);
+      end
+      drain();
+    endtask
+
+    // the model follows the block's NUM_ALUS, which the bench may not override
+    task read_alu_count();
+      bit [31:0] data;
+      bit done;
+      port_access(1'b0, 16'h0001, 32'h0, data, done);
+      if (!done || data[5:0] < 24 || data[5:0] > 32 || data[31:6] != 0) begin
+        error($sformatf("PARAM reads %h, outside 24 to 32 ALUs", data));
+        return;
+      end
+      model_new.num_alus = data[5:0];
+      model_old.num_alus = data[5:0];
+      $display("%0d ALUs", data[5:0]);
+    endtask
+
+    // main sequence
+    function void setup();
+      int seed;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 1.0;
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      verbose = $test$plusargs("verbose");
+      random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 17);
+      foreach (test_name[i])
+        random_state = (random_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+      if (random_state == 0)
+        random_state = 1;
+      rp_phase_ns = 3.37 + 0.013 * below(400);
+      model_new = new(32);
+      model_old = new(32);
+    endfunction
+
+    task run();
+      initial_reset(test_name == "reset_start");
+      read_alu_count();
+
+      case (test_name)
+        "workload": test_workload();
+        "tables": test_tables();
+        "chaining": test_chaining();
+        "backpressure": test_backpressure();
+        "register_traffic": test_register_traffic();
+        "core_reset": test_core_reset();
+        "port_reset": test_port_reset();
+        "reset_transfer": test_reset_transfer();
+        "reset_start": test_reset_start();
+        default: error($sformatf("unknown test %s", test_name));
+      endcase
+
+      drain();
+      $display("%0d vectors accepted (%0d with two passes), %0d delivered, %0d counter reports, %0d cycles",
+               accepted_total, chained_accepted, delivered_total, reports_total, cycle);
+      $display("%0d latencies checked exactly, %0d vectors with a write pending", latency_checked, ambiguous_total);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
