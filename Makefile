@@ -7,7 +7,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/mau.toml
 PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
 
-.PHONY: help lint bench ci signoff
+.PHONY: help lint bench ci signoff docs image
 
 help:
 	@echo "make lint | bench | model | synth floorplan place cts route finish | ci | signoff"
@@ -21,7 +21,20 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci:
+ci: docs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+# layout picture for the run records; the PNG is generated, and the record names the run
+LAYOUT_ODB ?= $(PLACED_ODB)
+LAYOUT_VIEW ?= placement
+LAYOUT_PNG ?= build/layout.png
+image:
+	LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_VIEW=$(LAYOUT_VIEW) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_image.tcl
+	convert $(LAYOUT_PNG).full.png -resize 1000x -colors 16 png8:$(LAYOUT_PNG)
+	rm $(LAYOUT_PNG).full.png
+
+docs:
+	for file in doc/*.rst runs/*.rst; do /usr/bin/python3 -m docutils --halt=warning $$file > /dev/null || exit 1; done

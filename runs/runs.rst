@@ -1,0 +1,16 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Placed figures use ideal clocks and placement parasitics. Area is standard cells, taps included, without the 15,601 um2 of macros.
+
+====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
+run    commit      RTL      stage     WNS (ps)     TNS (ns)    hold (ps)  overflow  DRC markers   area (um2)
+====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
+a1     b8de489     32 ALUs  placed    -213.9       -34.7       not run    not run   not run       10,632
+a2     758552d     24 ALUs  synthesis not run      not run     not run    not run   not run       8,135
+====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
+
+Records
+-------
+
+* a1: first placement of the full design, ``a1_first_placement.rst``
