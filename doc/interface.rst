@@ -224,7 +224,7 @@ The register port is a four-phase handshake on ``rp_clk``. One access is done at
 
 1. With ``rp_ack`` low, the master drives ``rp_write``, ``rp_addr`` and ``rp_wdata`` and raises ``rp_req``.
 2. The master keeps the request and its address, data and direction stable until ``rp_ack`` rises.
-3. The block synchronizes ``rp_req`` into ``clk`` with a two-flop synchronizer, takes the address, data and direction once the synchronized request is seen, and does the access. A new request is taken only when the ``clk`` side is idle, no register bubble is in the pipeline, and its acknowledge is low.
+3. At the next ``rp_clk`` edge the block registers the request with its address, data and direction, and holds them until the next request, through a register-port reset too. The registered request is synchronized into ``clk`` by a two-flop synchronizer, the held fields are taken once it is seen, and the access is done. A new request is taken only when the ``clk`` side is idle (no access pending, no configuration drain and no register bubble in the pipeline) and its acknowledge is low.
 4. When the access is done, the acknowledge is synchronized back into ``rp_clk`` and ``rp_ack`` rises. A write is done when it is applied or when the SRAM takes it, and a read when its data is registered.
 5. The master samples ``rp_rdata`` while ``rp_ack`` is high and lowers ``rp_req``.
 6. The block lowers ``rp_ack`` after it sees the request fall. The master waits for ``rp_ack`` to fall before the next request.
@@ -407,7 +407,7 @@ Register port reset
 
 ``rp_rst_n`` clears ``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer in ``rp_clk``, and, through a second synchronizer into ``clk``, the ``clk`` side of the handshake: the acknowledge, the staging register and the read register. The pipeline, the configuration, the memories and the header traffic are not affected.
 
-A request that the ``clk`` side has not yet taken is dropped. An access whose request has been taken, whether waiting for its slot, in a register bubble or in a configuration drain, completes with the address and data that it was given but without an acknowledge, so the master cannot tell whether it was performed. The staging register is cleared once it completes. No new request is taken until then, so no stale acknowledge or read data answers a later request. Because ``rp_req`` is a level held until the acknowledge, a request raised in the first cycle after the reset ends is taken once the ``clk`` side leaves reset.
+A request that the ``clk`` side has not yet taken is dropped. An access whose request has been taken, whether waiting for its slot, in a register bubble or in a configuration drain, completes with the address and data that it was given but without an acknowledge, so the master cannot tell whether it was performed. The staging register is cleared at once, since a taken access keeps its own copy of the word. No new request is taken until the access completes, so no stale acknowledge or read data answers a later request. Because ``rp_req`` is a level held until the acknowledge, a request raised in the first cycle after the reset ends is taken once the ``clk`` side leaves reset.
 
 Requests that meet
 ------------------

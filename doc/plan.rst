@@ -194,9 +194,11 @@ Register port
 
 The register port is a four-phase request and acknowledge on ``rp_clk``. The master raises ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable, keeps them stable until ``rp_ack`` rises, samples ``rp_rdata`` while ``rp_ack`` is high, lowers ``rp_req``, and waits for ``rp_ack`` to fall before the next request.
 
-``rp_req`` is synchronized into ``clk`` by a two-flop synchronizer. The address, data and direction are taken as qualified data once the synchronized request is seen. The acknowledge is synchronized back into ``rp_clk`` the same way, and ``rp_rdata`` is loaded in ``rp_clk`` from the ``clk`` side's read register in the cycle in which the synchronized acknowledge rises, so it is stable while ``rp_ack`` is high.
+``rp_req`` is registered in ``rp_clk``. When it rises while ``rp_ack`` is low, ``rp_write``, ``rp_addr`` and ``rp_wdata`` are registered with it and held until the next request rises. The registered request is synchronized into ``clk`` by a two-flop synchronizer, and the held direction, address and data are taken as qualified data once the synchronized request is seen. The ``clk`` side therefore never samples data that the master has stopped holding. The acknowledge is synchronized back into ``rp_clk`` the same way, and ``rp_rdata`` is loaded in ``rp_clk`` from the ``clk`` side's read register in the cycle in which the synchronized acknowledge rises, so it is stable while ``rp_ack`` is high.
 
-A new request is taken only when the ``clk`` side is idle (no access pending, no configuration drain and no register bubble in the pipeline) and its acknowledge is low. If the request falls before the acknowledge rises, the access completes without an acknowledge. For a write, ``rp_rdata`` shows 0 while ``rp_ack`` is high.
+A new request is taken only when its acknowledge is low and no access is in progress. An SRAM access is in progress from when its request is taken until it is answered, whether it waits for its slot, holds a claimed slot or travels in a register bubble, and no new request is taken before the second cycle after its bubble leaves EX. A configuration write is in progress until its drain is applied. If the request falls before the acknowledge rises, the access completes without an acknowledge. For a write, ``rp_rdata`` shows 0 while ``rp_ack`` is high.
+
+Registering the request adds one ``rp_clk`` cycle to every access. An SRAM access is answered one ``clk`` cycle after the pipeline finishes it, which adds at most one more ``rp_clk`` cycle.
 
 Accesses
 ~~~~~~~~
@@ -212,7 +214,9 @@ write of a high half (SRAM)   one register bubble, which writes the SRAM at its 
 read of any word (SRAM)       one register bubble, which reads the SRAM at its read stage
 ============================= ==================================================================
 
-A register bubble takes an XB slot and travels the pipeline as a slot without a vector. For an exact-match bank it uses the SRAM port at the EM stage, and for an action-data bank or the instruction memory at the AD stage. The SRAM's address and data come from the register port's held request. A write is done when the SRAM takes it, and a read when its data is registered. A read cut by a core reset after its SRAM read but before its data is registered is read again after the reset, since a read has no side effect.
+A register bubble takes an XB slot and travels the pipeline as a slot without a vector. For an exact-match bank it uses the SRAM port at the EM stage, and for an action-data bank or the instruction memory at the AD stage. A write is done when the SRAM takes it, and a read when its data is registered. A read cut by a core reset after its SRAM read but before its data is registered is read again after the reset, since a read has no side effect.
+
+An SRAM access is set up in the cycle after its request is taken. Its direction, memory, bank, row and 256-bit write word are decoded from the request and registered then, and the SRAMs are driven from these registers until the next access is set up. A high-half write therefore takes the staging register and the written half together as one word when it is taken, and keeps that word until the SRAM takes it. The pipeline holds the read data from the end of the read, and the register port selects the addressed part into its read register in the next cycle, when it answers the access.
 
 Register map
 ~~~~~~~~~~~~
@@ -261,7 +265,9 @@ A core reset alone leaves the register port's handshake as it is. A register bub
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rp_rst_n`` clears the ``rp_clk`` registers (``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer) and, through its synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. A request that the ``clk`` side has not yet taken is dropped. An access whose request has been taken (waiting for its slot, in a register bubble, or in a configuration drain) completes with the address and data that it was given but without an acknowledge, so it may or may not have been performed. The next request waits until it has completed, and the staging register is cleared after it. An acknowledge already high when a core reset begins falls as usual when the request falls. The pipeline and traffic are not affected.
+``rp_rst_n`` clears the ``rp_clk`` registers (the registered request, ``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer) and, through its synchronizer into ``clk``, the ``clk`` side of the handshake: the request taken, the acknowledge, the staging register and the read register. It does not clear the held direction, address and data. The master keeps ``rp_req`` low while ``rp_rst_n`` is asserted, so the registered request falls at the first ``rp_clk`` edge of the reset and the ``clk`` side sees it low within three ``clk`` cycles.
+
+A request that the ``clk`` side has not taken when the reset reaches it is dropped. Before then, the ``clk`` side can still take a request that the master has dropped at the reset, and it takes the held values, not the port's changed data. An access whose request has been taken (waiting for its slot, in a register bubble, or in a configuration drain) completes with the address and data that it was given but without an acknowledge, so it may or may not have been performed. A high-half write completes with the word that it took from the staging register, although the reset clears the staging register at once. The next request waits until the access has completed. An acknowledge already high when a core reset begins falls as usual when the request falls. The pipeline and traffic are not affected.
 
 Power-up
 ~~~~~~~~

@@ -66,21 +66,23 @@ module mau_config #(
   // acknowledge. Both resets together clear them, with the scoreboard.
   logic both_resets;
   logic apply;
+  logic setup;
+  logic memory_finished;
   logic bubble_seen;
-  logic staging_stale;
-  logic staging_in_use;
-  logic staging_clear;
 
   assign both_resets = logic_reset & rp_reset_clk;
   assign apply = config_pending & config_apply & ~logic_reset;
+  assign setup = request_valid & memory_access;
 
   always_ff @(posedge clk) begin
     if (both_resets) begin
       config_pending <= 1'b0;
       access_pending <= 1'b0;
+      memory_finished <= 1'b0;
     end else begin
       config_pending <= (config_pending & ~apply) | (request_valid & config_write);
-      access_pending <= (access_pending & ~access_done) | (request_valid & memory_access);
+      access_pending <= (access_pending & ~access_done) | setup;
+      memory_finished <= access_pending & access_done;
     end
   end
 
@@ -88,28 +90,22 @@ module mau_config #(
     bubble_seen <= bubble_in_flight;
   end
 
-  assign request_ready = ~config_pending & ~access_pending & ~bubble_seen & ~staging_stale;
+  assign request_ready = ~config_pending & ~access_pending & ~memory_finished & ~bubble_seen;
 
-  assign request_done = (request_valid & direct) | (access_pending & access_done) | apply;
+  // An SRAM access is answered in the cycle after access_done, so that the
+  // read data have a whole cycle from the pipeline to the read register.
+  assign request_done = (request_valid & direct) | memory_finished | apply;
 
   // staging register
-  // A register-port reset that meets a pending SRAM access clears the staging
-  // register only once the access is done, so that the access completes with
-  // the data that it was given.
-  assign staging_in_use = access_pending | (request_valid & memory_access);
-  assign staging_clear = (rp_reset_clk | staging_stale) & ~staging_in_use;
-
-  always_ff @(posedge clk) begin
-    staging_stale <= (staging_stale | rp_reset_clk) & staging_in_use;
-  end
-
+  // A register-port reset clears it at once, since an access that has been
+  // set up keeps its own copy of the word.
   logic [6:0][31:0] staging;
 
   for (genvar word = 0; word < 7; word++) begin : staging_words
     mau_load_register #(.WIDTH(32)) staging_register (
       .clk      (clk),
       .scan_en  (scan_en),
-      .reset    (staging_clear),
+      .reset    (rp_reset_clk),
       .load     (request_valid & staged_write & (staging_word == 3'(word))),
       .data_in  (request_wdata),
       .data_out (staging[word])
@@ -117,25 +113,49 @@ module mau_config #(
   end
 
   // sram access
-  assign access_write = request_write;
-  assign access_target = instruction_space ? TARGET_INSTRUCTION : (action_space ? TARGET_ACTION : TARGET_MATCH);
-  assign access_bank = action_space ? {1'b0, request_addr[11:9]} : {~request_addr[12], request_addr[11:9]};
-  assign access_row = instruction_space ? {2'b00, request_addr[8:3]} : request_addr[8:1];
-  assign access_wdata[255:224] = request_wdata;
-  assign access_wdata[223:64] = staging[6:2];
-  assign access_wdata[63:32] = instruction_space ? staging[1] : request_wdata;
-  assign access_wdata[31:0] = staging[0];
+  // The fields are decoded and merged with the staging register before their
+  // registers, which drive the banks across the block with no logic after
+  // them. They change only when the next access is set up.
+  logic [1:0]   target_next;
+  logic [3:0]   bank_next;
+  logic [7:0]   row_next;
+  logic [2:0]   read_word_next;
+  logic [255:0] wdata_next;
+  logic [1:0]   target_bits;
+  logic [2:0]   read_word;
+
+  assign target_next = instruction_space ? TARGET_INSTRUCTION : (action_space ? TARGET_ACTION : TARGET_MATCH);
+  assign bank_next = action_space ? {1'b0, request_addr[11:9]} : {~request_addr[12], request_addr[11:9]};
+  assign row_next = instruction_space ? {2'b00, request_addr[8:3]} : request_addr[8:1];
+  assign read_word_next = instruction_space ? request_addr[2:0] : {2'b00, request_addr[0]};
+  assign wdata_next[255:224] = request_wdata;
+  assign wdata_next[223:64] = staging[6:2];
+  assign wdata_next[63:32] = instruction_space ? staging[1] : request_wdata;
+  assign wdata_next[31:0] = staging[0];
+
+  mau_load_register #(.WIDTH(18)) access_register (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .reset    (1'b0),
+    .load     (setup),
+    .data_in  ({request_write, target_next, bank_next, row_next, read_word_next}),
+    .data_out ({access_write, target_bits, access_bank, access_row, read_word})
+  );
+
+  assign access_target = access_target_t'(target_bits);
+
+  mau_load_register #(.WIDTH(256)) access_data_register (
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .reset    (1'b0),
+    .load     (setup & request_write),
+    .data_in  (wdata_next),
+    .data_out (access_wdata)
+  );
 
   logic [31:0] memory_value;
 
-  always_comb begin
-    if (instruction_space)
-      memory_value = access_rdata[32*request_addr[2:0] +: 32];
-    else if (request_addr[0])
-      memory_value = access_rdata[63:32];
-    else
-      memory_value = access_rdata[31:0];
-  end
+  assign memory_value = access_rdata[32*read_word +: 32];
 
   // configuration registers
   logic [TABLES-1:0][6:0]  table_control;
@@ -326,7 +346,7 @@ module mau_config #(
   always_comb begin
     if (request_write)
       request_rdata = '0;
-    else if (memory_space)
+    else if (memory_finished)
       request_rdata = memory_value;
     else
       request_rdata = register_value;

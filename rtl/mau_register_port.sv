@@ -22,6 +22,11 @@ module mau_register_port (
   input  logic [31:0] request_rdata
 );
 
+  logic        request_held;
+  logic        request_start;
+  logic        held_write;
+  logic [15:0] held_addr;
+  logic [31:0] held_wdata;
   logic        request_seen;
   logic        taken;
   logic        finished;
@@ -30,11 +35,33 @@ module mau_register_port (
   logic        release_request;
   logic [31:0] read_data;
 
+  // request held in rp_clk
+  // The direction, address and data are registered with the request and kept
+  // through rp_rst_n, because the clk side may still take a request for a few
+  // cycles after the master has dropped it and changed them.
+  assign request_start = rp_req & ~request_held & ~rp_ack & ~rp_reset;
+
+  always_ff @(posedge rp_clk) begin
+    if (rp_reset)
+      request_held <= 1'b0;
+    else
+      request_held <= rp_req & (request_held | ~rp_ack);
+  end
+
+  mau_load_register #(.WIDTH(49)) held_register (
+    .clk      (rp_clk),
+    .scan_en  (scan_en),
+    .reset    (1'b0),
+    .load     (request_start),
+    .data_in  ({rp_write, rp_addr, rp_wdata}),
+    .data_out ({held_write, held_addr, held_wdata})
+  );
+
   // request into clk
   mau_sync request_sync (
     .clk      (clk),
     .reset    (rp_reset_clk),
-    .data_in  (rp_req),
+    .data_in  (request_held),
     .data_out (request_seen)
   );
 
@@ -42,14 +69,15 @@ module mau_register_port (
   assign release_request = finished & ~request_seen;
 
   // qualified request data
-  // The port holds these stable from rp_req until rp_ack, so they are captured
-  // without a synchronizer once the synchronized request is taken.
+  // The held fields change only when a new request rises in rp_clk, and the
+  // last request has fallen here by then, so they are captured without a
+  // synchronizer once the synchronized request is taken.
   mau_load_register #(.WIDTH(49)) request_register (
     .clk      (clk),
     .scan_en  (scan_en),
     .reset    (1'b0),
     .load     (take),
-    .data_in  ({rp_write, rp_addr, rp_wdata}),
+    .data_in  ({held_write, held_addr, held_wdata}),
     .data_out ({request_write, request_addr, request_wdata})
   );
 
