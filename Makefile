@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include model/murphi/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/mau.toml
 PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
@@ -25,6 +26,7 @@ ci: docs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+	$(MAKE) check-floorplan check-floorplan-bad check-xprop
 
 # layout picture for the run records; the PNG is generated, and the record names the run
 LAYOUT_ODB ?= $(PLACED_ODB)

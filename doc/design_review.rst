@@ -21,7 +21,7 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - With ``hv_in_ready`` dropped only when the input buffer was full, accepted vectors waited behind returns. Traffic in which every vector chains gave latencies of 18 to 25 cycles, and mixed traffic gave 11 cycles for vectors that do not chain.
      - serious
      - Returns, register bubbles and configuration drains claim their XB slots in advance, and ``hv_in_ready`` is dropped for every claimed slot.
-     - Bench runs ``test=workload`` and ``test=mixed`` (latency figures with chained and mixed traffic), and the Murphi model ``model/murphi/pipeline.m``.
+     - Bench runs ``test=workload`` and ``test=chaining`` (latency figures with chained and mixed traffic), and the Murphi model ``model/murphi/pipeline.m``.
    * - R3
      - The EX register served both as the output register and as the source of a return. A chained vector was offered north after its first pass and again after its second, and one cycle of backpressure sent a finished vector round a third time.
      - serious
@@ -41,7 +41,7 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - The accept decision left out the configuration drain. A configuration write that closed input with one entry buffered let a third vector overwrite a buffer entry.
      - serious
      - The drain claims XB slots in the same way as a return, and ``hv_in_ready`` is dropped for them.
-     - Bench run ``test=config`` (configuration writes under full-rate traffic), and ``model/murphi/pipeline.m``.
+     - Bench run ``test=register_traffic`` (configuration writes under full-rate traffic), and ``model/murphi/pipeline.m``.
    * - R7
      - With ``hv_out_ready`` held low every stage clock gate is off, so a synchronous core reset clears nothing and stale vectors leave after it.
      - serious
@@ -51,12 +51,12 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - A core reset cleared the ``clk`` side acknowledge before it had crossed into ``rp_clk``, so the held request looked new and a 64-bit entry was written a second time as {0, high half}.
      - serious
      - The ``clk`` side of the handshake is reset by ``rp_rst_n`` through a synchronizer into ``clk``, not by ``rst_n``. A core reset holds the access and does it once afterwards.
-     - Bench run ``test=reset_handshake`` (core reset in each cycle of a register write's handshake), and ``model/murphi/link.m``.
+     - Bench run ``test=reset_transfer`` (core reset in each cycle of a register write's handshake), and ``model/murphi/regport.m``.
    * - R9
      - A write stalled in the pipeline was acknowledged after a register port reset and a new read, and its acknowledge answered the read with stale data.
      - serious
      - A request that falls before its acknowledge completes without one. A new request is taken only when the ``clk`` side is idle, no register bubble is in the pipeline, and the acknowledge is low.
-     - Bench run ``test=rp_reset`` (register port reset during a long downstream stall with an access in flight, then a read), and ``model/murphi/link.m``.
+     - Bench run ``test=port_reset`` (register port reset during a long downstream stall with an access in flight, then a read), and ``model/murphi/regport.m``.
    * - R10
      - Container columns of 0.9 L / 32 recomputed from revision B's length move the pins of container 31 by 22.6 um, so revision B no longer abuts the neighboring stages.
      - minor
@@ -87,3 +87,8 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - minor
      - The budgets are corrected, the SRAM clocks may arrive slightly early to save hold cells, and hold cells are counted apart from the synthesized estimate.
      - Run record of hold at FF after the clock tree under ``runs/``, with the hold cells counted.
+   * - R16
+     - Columns of 0.9 L / 32 from revision A's length put the east-most north and south pins at 499.5 um, which is 93.9% of revision B's 532 um edge, against the requirement that these pins stay in the west 90% of the edge in both revisions. This was found in the implementation, after the review.
+     - serious
+     - The columns are 0.9 x 0.95 L / 32 wide, so every north and south pin lies in the west 90% of both edges.
+     - Floorplan check ``scripts/floorplan_check.tcl`` on both revisions.

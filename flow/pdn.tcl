@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, straps on M5 and M6 that also cross the macros, and a mesh on M8
 # and M9 that is fed from the bumps. M7 straps stand on revision A's column boundaries,
 # between the header vector pin groups of the north and south edges.
-set column_width [expr {0.9 * $::env(MAU_LENGTH_A) / 32}]
+set column_width [expr {0.9 * 0.95 * $::env(MAU_LENGTH_A) / 32}]
 set m7_pitch [format %.3f $column_width]
 set m7_offset [format %.3f [expr {$column_width - 0.672}]]
 

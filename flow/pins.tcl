@@ -12,10 +12,11 @@ proc track {origin pitch x} {
 }
 
 # header vector, south and north edges
-# Container c owns a column 0.9 L / 32 wide. Bit i of its input on the south edge and
-# bit i of its output on the north edge share one x, so that stacked stages abut. M7
-# power straps run along the column boundaries, between the pin groups.
-set column_width [expr {0.9 * $length_a / 32}]
+# Container c owns a column 0.9 * 0.95 L / 32 wide, so that the north and south pins stay
+# in the west 90% of revision B's edge as well as revision A's. Bit i of its input on the
+# south edge and bit i of its output on the north edge share one x, so that stacked stages
+# abut. M7 power straps run along the column boundaries, between the pin groups.
+set column_width [expr {0.9 * 0.95 * $length_a / 32}]
 set data_pitch 0.448
 for {set container 0} {$container < 32} {incr container} {
   set center [expr {($container + 0.5) * $column_width}]
