@@ -313,3 +313,47 @@ instruction memory           ``fakeram7_64x256``    1     33.25 x 46.8
 ============================ ====================== ===== ==============
 
 Each macro sits behind a wrapper (``mau_sram_256x64``, ``mau_sram_64x256``) with its own clock gate. The behavioural models used for simulation are the project's own: a read returns the word before any write in the same cycle, a write replaces the word, and with chip enable low the output holds. The Liberty views are typical only, so SRAM timing and power figures are estimates.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the area of standard cells, taps and macros over the core area, as the flow and sign-off count it. The 21 macros take 15,601 um2. The first placement of the full design held 10,632 um2 of standard cells and taps before scan, and scan flops add about 820 um2. At the starting utilization of 42% the core needs about 63,000 um2, which at 5:1 gives a length near 560 um. Revision A's die is therefore 560 x 112.32 um (416 rows of 0.27 um), with the core 1.08 um inside the die on every side, so that the power grid keeps the vias of its outer rails. Revision B moves the east edge west by 5% of revision A's length, to 532 um, and raises utilization by the same factor, to about 44%. The requirements' figure of about 47% for revision B counts cells over the area outside the macros, and that reading is reported beside the other by the utilization script.
+
+Macro row
+~~~~~~~~~
+
+The macros form one row flush with the north edge of the core, west to east:
+
+========= ===================================================
+unit      macros
+========= ===================================================
+1 to 4    exact-match bank b and action-data bank b, b = 0 to 3
+5         exact-match banks 4 and 5
+6         instruction memory
+7 to 10   action-data bank b and exact-match bank b+2, b = 4 to 7
+11        exact-match banks 10 and 11
+========= ===================================================
+
+Every pin of a macro lies on one vertical edge (M4). In each pair the west macro is mirrored, so that both face a shared pin channel of 12 um, and the instruction memory has a channel of 18 um to its west. A channel carries about 280 pins of two macros. Its M3 and M5 tracks (about 330 and 250 across 12 um) take them north-south with room for the hold buffers of the SRAM inputs. A soft placement blockage keeps logic out of each channel, and a 1 um halo surrounds each macro. The row takes 505.7 um of macros and channels, and the remaining length is shared equally between the eleven units (5.2 um in revision A, 2.4 um in revision B). The logic band below the row is about 67 um tall.
+
+Pins
+~~~~
+
+Container ``c`` owns a column ``0.9 x 0.95 x L / 32`` wide (14.96 um), where ``L`` is revision A's length. Its 16 input pins on the south edge and 16 output pins on the north edge share one x at a pitch of 0.448 um on M7, so that stacked stages abut. Columns of this width keep every north and south pin in the west 90% of revision B's edge as well as revision A's. ``hv_in_valid`` and ``hv_in_ready`` sit at the column boundary nearest the middle, at the same x as ``hv_out_valid`` and ``hv_out_ready`` on the north edge. The clock, resets, register port and scan pins are on M4 on the west edge, with ``clk`` at mid-height, and the counter lanes on M4 on the east edge below the macro row. Every pin is placed at revision A's coordinates in both revisions, and the east pins move only in x.
+
+Power grid
+~~~~~~~~~~
+
+======== ====================================== ==============================================
+layer    shape                                  purpose
+======== ====================================== ==============================================
+M1, M2   rails on every row                     standard cells
+M5, M6   straps at 5.4 um, also across macros   reach the macros' M4 supply pins
+M7       0.544 um straps on column boundaries   between the header pin groups
+M8, M9   1.6 um mesh at 21.6 and 32 um          fed from the bumps at sign-off's source points
+======== ====================================== ==============================================
+
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, from M7 to M8 0.08 um and from M8 to M9 0.114 um, to keep the deck's via spacing. Signals use M1 to M7.
