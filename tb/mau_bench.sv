@@ -9,7 +9,7 @@ package mau_bench;
   localparam int MAX_ERRORS = 10;
   localparam int TEMPLATES = 8;
   localparam int INSTRUCTION_WORDS = 16;
-  localparam int ACTION_ROWS = 4;
+  localparam int ACTION_ROWS = 10;
 
   localparam int SHAPE_FIRST_PASS = 0;
   localparam int SHAPE_ALL_CHAIN = 1;
@@ -17,6 +17,7 @@ package mau_bench;
   localparam int SHAPE_RANDOM = 3;
   localparam int SHAPE_WRITES = 4;
   localparam int SHAPE_SMALL = 5;
+  localparam int SHAPE_OWNERSHIP = 6;
 
   // expected vectors and reports
   class vector_record;
@@ -126,6 +127,8 @@ package mau_bench;
     bit [39:0] plan_seed [12];
     bit [5:0]  plan_codes [4][2];
     bit        row_used [12][256];
+    bit        owner_pass;
+    int        owner_rotation;
 
     // helpers
     function bit [31:0] random32();
@@ -141,6 +144,28 @@ package mau_bench;
 
     function bit chance(int percent);
       return below(100) < percent;
+    endfunction
+
+    // action-data rows in use: zero, every single bit and one pair of bits
+    function bit [7:0] action_row_at(int i);
+      if (i == 0)
+        return 8'h00;
+      if (i == ACTION_ROWS - 1)
+        return 8'h81;
+      return 8'(1 << (i - 1));
+    endfunction
+
+    function bit [7:0] action_row();
+      return action_row_at(below(ACTION_ROWS));
+    endfunction
+
+    function bit [7:0] idle_action_row();
+      bit [7:0] row;
+      row = 8'(below(256));
+      for (int i = 0; i < ACTION_ROWS; i++)
+        if (row == action_row_at(i))
+          row = 8'h03 + 8'(below(60)) * 8'h04;
+      return row;
     endfunction
 
     function bit [511:0] random_vector();
@@ -752,8 +777,8 @@ package mau_bench;
       end
       for (int b = 0; b < ACTION_BANKS; b++)
         for (int r = 0; r < ACTION_ROWS; r++) begin
-          write_register(action_address(b, r, 0), random32());
-          write_register(action_address(b, r, 1), random32());
+          write_register(action_address(b, action_row_at(r), 0), random32());
+          write_register(action_address(b, action_row_at(r), 1), random32());
         end
     endtask
 
@@ -812,7 +837,7 @@ package mau_bench;
             if (overlap)
               plan_codes[t][k] = 6'(below(16));
           end
-          plan_miss[t] = {16'h0, 8'(below(ACTION_ROWS)), 2'b00, 6'(overlap ? below(16) : random32() & field)};
+          plan_miss[t] = {16'h0, action_row(), 2'b00, 6'(overlap ? below(16) : random32() & field)};
         end
       end
     endfunction
@@ -893,6 +918,21 @@ package mau_bench;
           plan_key_select[3] = '0;
           plan_key_select[2] = plan_key_select[0];
         end
+        SHAPE_OWNERSHIP: begin
+          for (int t = 0; t < 4; t++) begin
+            plan_control[t] = control_word(owner_pass, bit'(below(2)), 0, 0);
+            plan_action_banks[t][below(8)] = 1'b1;
+            plan_action_banks[t][below(8)] = 1'b1;
+          end
+          // each bank also listed by a later table, which must not own it
+          for (int b = 0; b < 12; b++) begin
+            int t;
+            t = (b + owner_rotation) % 4;
+            plan_match_banks[t][b] = 1'b1;
+            if (t < 3 && chance(50))
+              plan_match_banks[t + 1 + below(3 - t)][b] = 1'b1;
+          end
+        end
         default: begin
           second_seen = 1'b0;
           for (int t = 0; t < tables; t++) begin
@@ -934,6 +974,8 @@ package mau_bench;
         lane = '0;
         lane[0] = shape == SHAPE_WRITES ? 1'b0 : (shape == SHAPE_RANDOM ? bit'(below(4) != 0) : 1'b1);
         lane[2:1] = 2'(shape == SHAPE_RANDOM ? below(tables) : (shape == SHAPE_MIXED ? 2 * l + below(2) : l));
+        if (shape == SHAPE_OWNERSHIP)
+          lane[2:1] = 2'(2 * l + owner_rotation);
         lane[8:4] = 5'(below(32));
         plan_lane[l] = lane;
       end
@@ -991,13 +1033,15 @@ package mau_bench;
       word[63] = 1'b1;
       word[62:23] = key;
       word[22:17] = plan_codes[t][below(2)];
-      word[16:9] = 8'(below(ACTION_ROWS));
+      word[16:9] = action_row();
       word[8:0] = 9'(random32());
       return word;
     endfunction
 
     // entries for the templates, in the banks each table owns
-    task install_entries(int percent);
+    // With spread set, template i of table t goes to owned bank (i + t) mod n, so
+    // that every owned bank holds entries and each template hits in one bank.
+    task install_entries(int percent, bit spread = 1'b0);
       foreach (row_used[b, r])
         row_used[b][r] = 1'b0;
       for (int t = 0; t < 4; t++) begin
@@ -1017,18 +1061,18 @@ package mau_bench;
           if (!chance(percent))
             continue;
           key = template_key(t, i);
-          copies = chance(20) ? 2 : 1;
+          copies = (!spread && chance(20)) ? 2 : 1;
           for (int k = 0; k < copies; k++) begin
             int bank;
             bit [7:0] row;
             bit [63:0] word;
-            bank = banks[below(banks.size())];
+            bank = spread ? banks[(i + t) % banks.size()] : banks[below(banks.size())];
             row = fold_hash(key, model_new.seed(bank));
             if (row_used[bank][row])
               continue;
             row_used[bank][row] = 1'b1;
             word = entry_word(t, key);
-            if (chance(8))
+            if (!spread && chance(8))
               word[63] = 1'b0;
             write_entry(bank, row, word);
           end
@@ -1090,8 +1134,36 @@ package mau_bench;
         error("workload throughput below the specification's");
     endtask
 
+    // distinct words at row 0 and at every single-bit row of every memory, read back
+    task check_memory_rows();
+      for (int reading = 0; reading < 2; reading++)
+        for (int i = 0; i < 9; i++) begin
+          int row;
+          row = i == 0 ? 0 : 1 << (i - 1);
+          for (int b = 0; b < MATCH_BANKS; b++)
+            for (int h = 0; h < 2; h++)
+              if (!reading)
+                write_register(match_address(b, row, h), h == 1 ? random32() & 32'h7FFF_FFFF : random32());
+              else
+                read_register(match_address(b, row, h));
+          for (int b = 0; b < ACTION_BANKS; b++)
+            for (int h = 0; h < 2; h++)
+              if (!reading)
+                write_register(action_address(b, row, h), random32());
+              else
+                read_register(action_address(b, row, h));
+          if (row < WORDS)
+            for (int w = 0; w < 8; w++)
+              if (!reading)
+                write_register(instruction_address(row, w), random32());
+              else
+                read_register(instruction_address(row, w));
+        end
+    endtask
+
     task test_tables();
       int order [5] = '{2, 4, 1, 3, 0};
+      check_memory_rows();
       init_memories();
       for (int round = 0; round < 5; round++) begin
         int tables;
@@ -1101,6 +1173,18 @@ package mau_bench;
         run_vectors(500, 90, 100);
         drain();
       end
+
+      // each table owning banks in turn, in each pass
+      for (int round = 0; round < 8; round++) begin
+        owner_pass = round >= 4;
+        owner_rotation = round % 4;
+        drain();
+        plan_shape(SHAPE_OWNERSHIP, 4);
+        apply_plan();
+        install_entries(90, 1'b1);
+        run_vectors(200, 90, 100);
+      end
+      drain();
     endtask
 
     task test_chaining();
@@ -1160,8 +1244,8 @@ package mau_bench;
         end else if (choice < 42) begin
           int bank;
           bank = below(2) == 0 ? below(2) : 4 + below(2);
-          write_register(action_address(bank, below(ACTION_ROWS), 0), random32());
-          write_register(action_address(bank, below(ACTION_ROWS), 1), random32());
+          write_register(action_address(bank, action_row(), 0), random32());
+          write_register(action_address(bank, action_row(), 1), random32());
         end else if (choice < 52) begin
           int r;
           r = below(INSTRUCTION_WORDS);
@@ -1177,7 +1261,7 @@ package mau_bench;
           else if (field == 1)
             write_register(16'h14 + 8 * t, random_mask(1));
           else
-            write_register(16'h15 + 8 * t, {16'h0, 8'(below(ACTION_ROWS)), 2'b00, 6'(plan_codes[t][below(2)])});
+            write_register(16'h15 + 8 * t, {16'h0, action_row(), 2'b00, 6'(plan_codes[t][below(2)])});
         end else if (choice < 74) begin
           bit [15:0] unlisted [8] = '{16'h0000, 16'h0001, 16'h0017, 16'h002F, 16'h0035, 16'h003C, 16'h0060, 16'h0ABC};
           write_register(unlisted[below(8)], random32());
@@ -1197,7 +1281,7 @@ package mau_bench;
                                         below(2)));
           end
           else if (kind == 1)
-            read_register(action_address(below(8), below(ACTION_ROWS), below(2)));
+            read_register(action_address(below(8), action_row(), below(2)));
           else
             read_register(instruction_address(below(INSTRUCTION_WORDS), below(8)));
         end
@@ -1255,7 +1339,7 @@ package mau_bench;
     function bit [15:0] idle_target(int kind);
       case (kind)
         0: return match_address(10 + below(2), below(256), 1);
-        1: return action_address(below(8), ACTION_ROWS + below(200), 1);
+        1: return action_address(below(8), idle_action_row(), 1);
         2: return instruction_address(INSTRUCTION_WORDS + below(48), 7);
         default: return 16'(16'h0054 + below(4));
       endcase
@@ -1324,7 +1408,7 @@ package mau_bench;
         fork
           begin
             if (k == 2) begin
-              port_access(1'b0, action_address(below(8), below(ACTION_ROWS), 1), 32'h0, unused, done);
+              port_access(1'b0, action_address(below(8), action_row(), 1), 32'h0, unused, done);
             end else begin
               port_access(1'b1, target, data, unused, done);
             end
