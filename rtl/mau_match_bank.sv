@@ -19,7 +19,8 @@ module mau_match_bank
   output logic [5:0]                   code,
   output logic [7:0]                   row,
   output logic [7:0]                   hash_row,
-  output logic [63:0]                  read_data
+  output logic                         bubble_read,
+  output logic [63:0]                  bubble_data
 );
 
   logic                hash_clk;
@@ -33,6 +34,7 @@ module mau_match_bank
   logic [7:0]          sram_address;
   logic [KEY_BITS-1:0] read_key;
   logic [7:0]          read_row;
+  logic [63:0]         read_data;
 
   // hash stage key beside the bank
   mau_clock_gate hash_gate (
@@ -80,6 +82,7 @@ module mau_match_bank
   always_ff @(posedge read_clk) begin
     read_key <= hash_key;
     read_row <= hash;
+    bubble_read <= hash_bubble & hash_access & ~access_write;
   end
 
   // compare
@@ -87,5 +90,8 @@ module mau_match_bank
   assign code = read_data[22:17];
   assign row = read_data[16:9];
   assign hash_row = read_row;
+
+  // register read word, gated beside the macro
+  assign bubble_data = read_data & {64{bubble_read}};
 
 endmodule

@@ -24,9 +24,14 @@ module mau_operand
   output logic                   subtract
 );
 
+  localparam int GROUPS = 4;
+  localparam int GROUP_CONTAINERS = CONTAINERS / GROUPS;
+
   logic                  gated_clk;
   logic [3:0]            operation;
   logic                  from_container;
+  logic [3:0]            low_select;
+  logic [7:0]            high_select;
   logic [CONTAINERS-1:0] source;
   logic [15:0]           selected;
   logic [15:0]           decode;
@@ -35,18 +40,33 @@ module mau_operand
   assign from_container = slot[3];
 
   // operand b from the field or the container it names
+  // The field comes straight from the action-data bank, so it is predecoded in two small
+  // halves to keep the load on the bank's outputs light.
+  for (genvar r = 0; r < 4; r++) begin : low_decode
+    assign low_select[r] = field[1:0] == 2'(r);
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : high_decode
+    assign high_select[q] = from_container & (field[4:2] == 3'(q));
+  end
+
   for (genvar c = 0; c < CONTAINERS; c++) begin : source_select
-    assign source[c] = from_container & (field[4:0] == 5'(c));
+    assign source[c] = high_select[c/4] & low_select[c%4];
   end
 
   for (genvar i = 0; i < 16; i++) begin : operand_bit
     logic [CONTAINERS-1:0] container_bit;
+    logic [GROUPS-1:0]     part;
 
     for (genvar c = 0; c < CONTAINERS; c++) begin : container
       assign container_bit[c] = pass_input[16*c+i];
     end
 
-    assign selected[i] = (~from_container & field[i]) | (|(source & container_bit));
+    for (genvar g = 0; g < GROUPS; g++) begin : group
+      assign part[g] = |(source[GROUP_CONTAINERS*g +: GROUP_CONTAINERS] & container_bit[GROUP_CONTAINERS*g +: GROUP_CONTAINERS]);
+    end
+
+    assign selected[i] = (~from_container & field[i]) | (|part);
   end
 
   // operation decode, predication folded into the selects

@@ -159,7 +159,8 @@ module mau_pipeline
   logic [MATCH_BANKS-1:0][5:0]         bank_code;
   logic [MATCH_BANKS-1:0][7:0]         bank_row;
   logic [MATCH_BANKS-1:0][7:0]         bank_hash_row;
-  logic [MATCH_BANKS-1:0][63:0]        bank_read_data;
+  logic [MATCH_BANKS-1:0]              bank_bubble_read;
+  logic [MATCH_BANKS-1:0][63:0]        bank_bubble_data;
   logic                                em_valid;
   logic                                em_bubble;
   access_target_t                      em_target;
@@ -191,7 +192,8 @@ module mau_pipeline
       .code         (bank_code[b]),
       .row          (bank_row[b]),
       .hash_row     (bank_hash_row[b]),
-      .read_data    (bank_read_data[b])
+      .bubble_read  (bank_bubble_read[b]),
+      .bubble_data  (bank_bubble_data[b])
     );
   end
 
@@ -268,8 +270,23 @@ module mau_pipeline
   logic [MATCH_BANKS-1:0][5:0]            cm_bank_code;
   logic [MATCH_BANKS-1:0][7:0]            cm_bank_row;
   logic [MATCH_BANKS-1:0][7:0]            cm_bank_hash_row;
+  logic [MATCH_BANKS-1:0]                 cm_read_bank;
+  logic [VECTOR_BITS-1:0]                 match_word;
   logic                                   match_read_done;
   logic [63:0]                            match_read_data;
+
+  // A register read of an exact-match bank is taken into the bubble's own vector, in the
+  // four containers beside the bank's pins, and gathered to the read register from there in
+  // the next cycle. A bubble carries a zero vector and only the bank that it reads gives a
+  // nonzero word, so the word is ORed in. Banks that share columns are never read together.
+  localparam int MATCH_COLUMN [MATCH_BANKS] = '{0, 2, 6, 9, 12, 13, 20, 23, 26, 28, 28, 28};
+
+  always_comb begin
+    match_word = '0;
+    for (int b = 0; b < MATCH_BANKS; b++) begin
+      match_word[16*MATCH_COLUMN[b] +: 64] = match_word[16*MATCH_COLUMN[b] +: 64] | bank_bubble_data[b];
+    end
+  end
 
   assign cm_enable = (advance & (em_valid | cm_valid)) | logic_reset;
 
@@ -287,7 +304,7 @@ module mau_pipeline
     cm_second <= em_second;
     cm_applied <= em_applied;
     cm_hit <= em_hit;
-    cm_data <= em_data;
+    cm_data <= em_data | match_word;
     cm_apply <= apply_next & ~{TABLES{logic_reset}};
     cm_eligible <= eligible_next & ~{TABLES*MATCH_BANKS{logic_reset}};
     cm_action_owner <= action_owner_next;
@@ -295,20 +312,19 @@ module mau_pipeline
     cm_bank_code <= bank_code;
     cm_bank_row <= bank_row;
     cm_bank_hash_row <= bank_hash_row;
+    cm_read_bank <= bank_bubble_read;
   end
 
-  assign match_read_done = advance & ~logic_reset & em_valid & em_bubble & (em_target == TARGET_MATCH) & ~access_write;
+  assign match_read_done = advance & ~logic_reset & cm_valid & cm_bubble & (cm_target == TARGET_MATCH) & ~access_write;
 
   for (genvar i = 0; i < 64; i++) begin : match_read_bit
     logic [MATCH_BANKS-1:0] bank_bit;
-    logic [MATCH_BANKS-1:0] selected_bank;
 
     for (genvar b = 0; b < MATCH_BANKS; b++) begin : bank
-      assign bank_bit[b] = bank_read_data[b][i];
-      assign selected_bank[b] = access_bank == 4'(b);
+      assign bank_bit[b] = cm_data[16*MATCH_COLUMN[b] + i];
     end
 
-    assign match_read_data[i] = |(selected_bank & bank_bit);
+    assign match_read_data[i] = |(cm_read_bank & bank_bit);
   end
 
   // RS: resolution, mask, addresses, chain decision and lane reports
@@ -407,8 +423,6 @@ module mau_pipeline
   logic [255:0]                          instruction;
   logic                                  memory_write;
   logic                                  action_write_done;
-  logic                                  action_read_done;
-  logic [255:0]                          action_read_data;
   logic                                  ad_valid;
   logic                                  ad_bubble;
   access_target_t                        ad_target;
@@ -419,6 +433,9 @@ module mau_pipeline
   logic [NUM_ALUS-1:0]                   ad_mask;
   logic [LANES-1:0]                      ad_lane_valid;
   logic [LANES-1:0][15:0]                ad_lane_index;
+  logic [ACTION_BANKS-1:0]               ad_read_bank;
+  logic                                  ad_read_instruction;
+  logic [VECTOR_BITS-1:0]                memory_word;
 
   assign memory_write = rs_bubble & access_write;
 
@@ -466,23 +483,21 @@ module mau_pipeline
     ad_mask <= rs_mask;
     ad_lane_valid <= rs_lane_valid & {LANES{rs_valid & ~logic_reset}};
     ad_lane_index <= rs_lane_index;
+    ad_read_bank <= rs_action_access & {ACTION_BANKS{rs_bubble & ~access_write}};
+    ad_read_instruction <= rs_bubble & rs_instruction_access & ~access_write;
   end
 
-  assign action_read_done = advance & ~logic_reset & ad_valid & ad_bubble & (ad_target != TARGET_MATCH) & ~access_write;
+  // A register read of an action-data bank or the instruction memory is taken into the
+  // bubble's zero vector the same way: an action-data bank into its four containers, and
+  // byte c of the instruction word into the low byte of container c, beside its slot.
+  for (genvar c = 0; c < CONTAINERS; c++) begin : memory_container
+    logic [15:0] field;
+    logic [7:0]  slot;
 
-  for (genvar i = 0; i < 64; i++) begin : action_read_bit
-    logic [ACTION_BANKS-1:0] bank_bit;
-    logic [ACTION_BANKS-1:0] selected_bank;
-
-    for (genvar a = 0; a < ACTION_BANKS; a++) begin : bank
-      assign bank_bit[a] = action_data[a][i];
-      assign selected_bank[a] = access_bank == 4'(a);
-    end
-
-    assign action_read_data[i] = (ad_target == TARGET_INSTRUCTION) ? instruction[i] : |(selected_bank & bank_bit);
+    assign field = action_data[c/4][16*(c%4) +: 16] & {16{ad_read_bank[c/4]}};
+    assign slot = instruction[8*c +: 8] & {8{ad_read_instruction}};
+    assign memory_word[16*c +: 16] = field | {8'b0, slot};
   end
-
-  assign action_read_data[255:64] = (ad_target == TARGET_INSTRUCTION) ? instruction[255:64] : 192'b0;
 
   // OP: operation and operand b beside each alu
   logic                                  op_enable;
@@ -495,6 +510,11 @@ module mau_pipeline
   logic [VECTOR_BITS-1:0]                op_data;
   logic [LANES-1:0]                      op_lane_valid;
   logic [LANES-1:0][15:0]                op_lane_index;
+  access_target_t                        op_target;
+  logic [ACTION_BANKS-1:0]               op_read_bank;
+  logic                                  op_read_instruction;
+  logic                                  action_read_done;
+  logic [255:0]                          action_read_data;
 
   assign op_enable = (advance & (ad_valid | op_valid)) | logic_reset;
 
@@ -511,9 +531,28 @@ module mau_pipeline
     op_applied <= ad_applied;
     op_hit <= ad_hit;
     op_chain <= ad_valid & ad_chain & ~logic_reset;
-    op_data <= ad_data;
+    op_data <= ad_data | memory_word;
     op_lane_valid <= ad_lane_valid & {LANES{ad_valid & ~logic_reset}};
     op_lane_index <= ad_lane_index;
+    op_target <= ad_target;
+    op_read_bank <= ad_read_bank;
+    op_read_instruction <= ad_read_instruction;
+  end
+
+  assign action_read_done = advance & ~logic_reset & op_valid & op_bubble & (op_target != TARGET_MATCH) & ~access_write;
+
+  for (genvar i = 0; i < 64; i++) begin : action_read_bit
+    logic [ACTION_BANKS-1:0] bank_bit;
+
+    for (genvar a = 0; a < ACTION_BANKS; a++) begin : bank
+      assign bank_bit[a] = op_data[64*a + i];
+    end
+
+    assign action_read_data[i] = (|(op_read_bank & bank_bit)) | (op_read_instruction & op_data[16*(i/8) + i%8]);
+  end
+
+  for (genvar i = 64; i < 256; i++) begin : instruction_read_bit
+    assign action_read_data[i] = op_read_instruction & op_data[16*(i/8) + i%8];
   end
 
   // EX: alus and predicated write-back

@@ -28,14 +28,11 @@ module mau_resolver
 
   logic [TABLES-1:0][MATCH_BANKS-1:0] winner;
   logic [MATCH_BANKS-1:0][TABLES-1:0] bank_winner;
-  logic [MATCH_BANKS-1:0]             any_winner;
   logic [TABLES-1:0]                  table_hit;
   logic [TABLES-1:0]                  table_miss;
-  logic [5:0][MATCH_BANKS-1:0]        code_bit;
-  logic [7:0][MATCH_BANKS-1:0]        row_bit;
+  logic [5:0][TABLES-1:0]             table_code_bit;
   logic [7:0][MATCH_BANKS-1:0]        hash_row_bit;
   logic [3:0][MATCH_BANKS-1:0]        bank_number_bit;
-  logic [5:0][TABLES-1:0]             miss_code_bit;
   logic [NUM_ALUS-1:0][TABLES-1:0]    hit_mask_bit;
   logic [NUM_ALUS-1:0][TABLES-1:0]    miss_mask_bit;
   logic [15:0][TABLES-1:0]            miss_index_bit;
@@ -45,11 +42,7 @@ module mau_resolver
 
   // bank fields by bit
   for (genvar b = 0; b < MATCH_BANKS; b++) begin : bank
-    for (genvar i = 0; i < 6; i++) begin : code
-      assign code_bit[i][b] = bank_code[b][i];
-    end
     for (genvar i = 0; i < 8; i++) begin : row
-      assign row_bit[i][b] = bank_row[b][i];
       assign hash_row_bit[i][b] = bank_hash_row[b][i];
     end
     for (genvar i = 0; i < 4; i++) begin : number
@@ -58,14 +51,10 @@ module mau_resolver
     for (genvar t = 0; t < TABLES; t++) begin : owner
       assign bank_winner[b][t] = winner[t][b];
     end
-    assign any_winner[b] = |bank_winner[b];
   end
 
   // table configuration by bit
   for (genvar t = 0; t < TABLES; t++) begin : configuration
-    for (genvar i = 0; i < 6; i++) begin : code
-      assign miss_code_bit[i][t] = tables[t].miss_code[i];
-    end
     for (genvar c = 0; c < NUM_ALUS; c++) begin : container
       assign hit_mask_bit[c][t] = tables[t].hit_mask[c];
       assign miss_mask_bit[c][t] = tables[t].miss_mask[c];
@@ -76,9 +65,14 @@ module mau_resolver
   end
 
   // lowest hitting bank of each table
+  // The code and row of the winner come from a balanced tree of the banks, so that the
+  // instruction address sees four levels of selection after the hits.
   for (genvar t = 0; t < TABLES; t++) begin : result
-    logic [MATCH_BANKS-1:0] bank_match;
-    logic [MATCH_BANKS-1:0] lower_hit;
+    logic [MATCH_BANKS-1:0]     bank_match;
+    logic [MATCH_BANKS-1:0]     lower_hit;
+    logic [4:0][15:0]           node_hit;
+    logic [4:0][15:0][13:0]     node_entry;
+    logic [5:0]                 table_code;
 
     assign bank_match = bank_hit & eligible[t];
     assign lower_hit[0] = 1'b0;
@@ -88,19 +82,49 @@ module mau_resolver
     end
 
     assign winner[t] = bank_match & ~lower_hit;
-    assign table_hit[t] = |bank_match;
+
+    for (genvar n = 0; n < 16; n++) begin : leaf
+      if (n < MATCH_BANKS) begin : bank
+        assign node_hit[0][n] = bank_match[n];
+        assign node_entry[0][n] = {bank_code[n], bank_row[n]};
+      end
+      else begin : empty
+        assign node_hit[0][n] = 1'b0;
+        assign node_entry[0][n] = '0;
+      end
+    end
+
+    for (genvar level = 1; level < 5; level++) begin : tree
+      for (genvar n = 0; n < 16; n++) begin : node
+        if (n < (16 >> level)) begin : pair
+          assign node_hit[level][n] = node_hit[level-1][2*n] | node_hit[level-1][2*n+1];
+          assign node_entry[level][n] = node_hit[level-1][2*n] ? node_entry[level-1][2*n] : node_entry[level-1][2*n+1];
+        end
+        else begin : unused
+          assign node_hit[level][n] = 1'b0;
+          assign node_entry[level][n] = '0;
+        end
+      end
+    end
+
+    assign table_hit[t] = node_hit[4][0];
     assign table_miss[t] = apply[t] & ~table_hit[t];
 
-    // action-data row of the table
+    // code and action-data row of the table
+    for (genvar i = 0; i < 6; i++) begin : code
+      assign table_code[i] = (table_hit[t] & node_entry[4][0][8+i]) | (table_miss[t] & tables[t].miss_code[i]);
+      assign table_code_bit[i][t] = table_code[i];
+    end
+
     for (genvar i = 0; i < 8; i++) begin : row
-      assign table_row[t][i] = (|(winner[t] & row_bit[i])) | (table_miss[t] & tables[t].miss_row[i]);
+      assign table_row[t][i] = (table_hit[t] & node_entry[4][0][i]) | (table_miss[t] & tables[t].miss_row[i]);
       assign table_row_bit[i][t] = table_row[t][i];
     end
   end
 
   // instruction address
   for (genvar i = 0; i < 6; i++) begin : address
-    assign instruction_address[i] = (|(any_winner & code_bit[i])) | (|(table_miss & miss_code_bit[i]));
+    assign instruction_address[i] = |table_code_bit[i];
   end
 
   // predication mask
