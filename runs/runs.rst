@@ -8,9 +8,11 @@ run    commit      RTL      stage     WNS (ps)     TNS (ns)    hold (ps)  overfl
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 a1     b8de489     32 ALUs  placed    -213.9       -34.7       not run    not run   not run       10,632
 a2     758552d     24 ALUs  synthesis not run      not run     not run    not run   not run       8,135
+a3     2f36e9c     24 ALUs  placed    -9.7         -0.011      not run    not run   not run       not measured
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
 -------
 
 * a1: first placement of the full design, ``a1_first_placement.rst``
+* a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
