@@ -127,7 +127,7 @@ Container ``c`` of the pass output is the ALU result where the predication mask 
 24           62,248       8,135
 ============ ============ ===================================
 
-Both counts are of the mapped netlist before scan, placement and repair (Yosys in the implementation flow, ASAP7 slow corner). Flip-flops are 11,244 of the 71,724, and 4,096 of them carry the vector from XB to EX and the return register. Reducing ALUs removes only ALU and operand logic, so the count stays above the estimate.
+Both counts are of the mapped netlist before scan, placement and repair (Yosys in the implementation flow, ASAP7 slow corner). Flip-flops are 11,244 of the 71,724, and 4,096 of them carry the vector from XB to EX and the return register. Reducing ALUs removes only ALU and operand logic, so the count stays above the estimate. The timing fixes that followed (grouped key and operand gathers, SRAM read-back beside each bank) raised the count with 24 ALUs to 69,814.
 
 Counter lanes
 ~~~~~~~~~~~~~
