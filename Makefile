@@ -23,7 +23,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 ci: docs
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 	$(MAKE) check-floorplan check-floorplan-bad check-xprop

@@ -51,7 +51,7 @@ The test command, run by CI:
 
     make ci
 
-It runs `signoff run signoff/mau.toml --only lock,design,bench,mutants`, checks the documents, takes the full design through global and detailed placement, and runs `signoff run signoff/mau.toml --early` on the placed database.
+It runs `signoff run signoff/mau.toml --only lock,design,bench,coverage,mutants`, checks the documents, takes the full design through global and detailed placement, and runs `signoff run signoff/mau.toml --early` on the placed database.
 
 | command | what it does |
 |---|---|
