@@ -69,10 +69,11 @@ set_output_delay {*}$clk_outside -max 450 [get_ports {cnt0_* cnt1_*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {cnt0_* cnt1_*}]
 
 # core reset
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-
 # rst_n is asynchronous and only reaches the first stage of its synchronizer. Its path is
-# bounded to one cycle, and a hold check would judge an edge that has no set time.
+# bounded to one cycle, and a hold check would judge an edge that has no set time. The
+# delay counts from the clock source, not from the mean arrival, so that the bound holds
+# the wire and buffers alone.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
 set_false_path -hold -from [get_ports rst_n]
 
@@ -82,21 +83,18 @@ set_input_delay {*}$rp_clk_outside -max 4000 $rp_inputs
 set_input_delay {*}$rp_clk_outside -min 0 $rp_inputs
 set_output_delay {*}$rp_clk_outside -max 4000 [get_ports {rp_ack rp_rdata[*]}]
 set_output_delay {*}$rp_clk_outside -min 0 [get_ports {rp_ack rp_rdata[*]}]
-set_input_delay {*}$rp_clk_outside 0 [get_ports rp_rst_n]
-
-# Every register-port input is captured on clk: rp_req by its synchronizer, the rest by
-# the request register once the synchronized request is seen. The port delay plus one
-# clk cycle keeps address, data and direction settled a cycle ahead of the request.
-set_max_delay -ignore_clock_latency -from $rp_inputs -to [get_clocks clk] [expr {4000 + 1000}]
-set_false_path -hold -from $rp_inputs -to [get_clocks clk]
 
 # rp_rst_n is asynchronous and feeds one synchronizer on each clock. Each path is bounded
 # to one clk cycle, and a hold check would judge an edge that has no set time.
+set_input_delay -clock rp_clk 0 [get_ports rp_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rp_rst_n] 1000
 set_false_path -hold -from [get_ports rp_rst_n]
 
-# The acknowledge and the read register cross from clk to rp_clk. The read register is
-# written before the acknowledge rises, so one clk cycle bounds both to arrive together.
+# The held request and its fields cross from rp_clk to clk, and the acknowledge and the
+# read register cross back. In each direction the data is written before the request or
+# acknowledge that qualifies it, so one clk cycle bounds both to arrive together.
+set_max_delay -ignore_clock_latency -from [get_clocks rp_clk] -to [get_clocks clk] 1000
+set_false_path -hold -from [get_clocks rp_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rp_clk] 1000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rp_clk]
 
@@ -110,10 +108,20 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend clk_scan_out "scan_out\[$chain\]"
 }
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$clk_outside $scan_budget [get_ports scan_en]
-set_input_delay {*}$clk_outside $scan_budget [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside $scan_budget [get_ports $clk_scan_out]
+set clk_scan_inputs [get_ports [concat scan_en $clk_scan_in]]
+set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max $scan_budget [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
+
+# The flow leaves scan_en free, so that shift paths also get hold repair. Its setup counts
+# only in shift, at the shift period, so the flow does not time it at the clk period.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 set rp_scan_budget [expr {0.4 * $rp_clk_period}]
-set_input_delay {*}$rp_clk_outside $rp_scan_budget [get_ports {scan_in[15]}]
-set_output_delay {*}$rp_clk_outside $rp_scan_budget [get_ports {scan_out[15]}]
+set_input_delay {*}$rp_clk_outside -max $rp_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$rp_clk_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$rp_clk_outside -max $rp_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$rp_clk_outside -min 0 [get_ports {scan_out[15]}]

@@ -30,4 +30,9 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# scan
+# Every flop becomes a scan flop and the chains are stitched on the synthesized netlist,
+# which both revisions then lay out.
+export POST_SYNTH_TCL = $(FLOW_ROOT)/flow/scan.tcl
+
 include $(FLOW_ROOT)/flow/layout.mk

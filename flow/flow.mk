@@ -9,23 +9,26 @@ flow_results := $(flow_work)/results/asap7/mau/base
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
 # DFFHQx4 has no scan twin, and the flops must map to DFFHQN to be swapped for SDFH.
-flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Synthesis alone leaves out the scan flops, so that the repair steps can size them.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+flow_dont_use_synth := $(flow_dont_use) SDF*
 
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+flow_orfs_base = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(flow_root)/flow/config.mk \
 	WORK_HOME=$(flow_work) \
 	MAU_REVISION=$(FLOW_REVISION) \
-	NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS='$(flow_dont_use)'
+	NUM_CORES=$(FLOW_THREADS)
+flow_orfs = $(flow_orfs_base) DONT_USE_CELLS='$(flow_dont_use)'
 
 # stage inputs
-flow_inputs_synth := $(flow_root)/flow/config.mk $(flow_root)/constraints/mau.sdc $(wildcard $(flow_root)/rtl/*.sv)
+flow_inputs_synth := $(flow_root)/flow/config.mk $(flow_root)/constraints/mau.sdc $(flow_root)/flow/scan.tcl \
+	$(wildcard $(flow_root)/rtl/*.sv)
 flow_inputs_floorplan := $(flow_root)/flow/layout.mk $(flow_root)/flow/floorplan.tcl $(flow_root)/flow/pins.tcl \
 	$(flow_root)/flow/taps.tcl $(flow_root)/flow/pdn.tcl
-flow_inputs_place := $(flow_root)/flow/layout.mk
-flow_inputs_cts := $(flow_root)/flow/layout.mk
+flow_inputs_place := $(flow_root)/flow/layout.mk $(flow_root)/flow/place_repair.tcl
+flow_inputs_cts := $(flow_root)/flow/layout.mk $(flow_root)/flow/cts_prepare.tcl $(flow_root)/flow/cts_repair.tcl
 flow_inputs_route := $(flow_root)/flow/layout.mk
-flow_inputs_finish := $(flow_root)/flow/layout.mk
+flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
 
 flow_stages := synth floorplan place cts route finish
 
@@ -35,13 +38,13 @@ flow_stages := synth floorplan place cts route finish
 # so touching a file reruns nothing and a changed script reruns its stage and the later ones.
 $(flow_stamps)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(flow_inputs_$*); echo "$(FLOW_THREADS) $(flow_dont_use)"; } > $@.new
+	@{ sha256sum $(flow_inputs_$*); echo "$(FLOW_THREADS) $(flow_dont_use_synth)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 ifeq ($(FLOW_REVISION),A)
 $(flow_stamps)/synth.done: $(flow_stamps)/synth.inputs
 	rm -f $(flow_results)/1_*
-	$(flow_orfs) synth
+	$(flow_orfs_base) DONT_USE_CELLS='$(flow_dont_use_synth)' synth
 	touch $@
 else
 # Later revisions lay out revision A's netlist unchanged.

@@ -25,6 +25,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 
 # clock tree and repair
 export CORNERS = slow fast
@@ -33,3 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_report.tcl
