@@ -10,6 +10,7 @@ a1     b8de489     32 ALUs  placed    -213.9       -34.7       not run    not ru
 a2     758552d     24 ALUs  synthesis not run      not run     not run    not run   not run       8,135
 a3     2f36e9c     24 ALUs  placed    -9.7         -0.011      not run    not run   not run       not measured
 a4     2f36e9c     24 ALUs  GRT       -178.5       not taken   not run    7,076     not run       not measured
+a5     5c829fb     24 ALUs  CTS       -52.9        not taken   -91.6      not run   not run       11,294
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
@@ -18,3 +19,4 @@ Records
 * a1: first placement of the full design, ``a1_first_placement.rst``
 * a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
 * a4: placement density against global-route congestion, ``a4_density_and_global_route.rst``
+* a5: scan, placement repair and the clock tree, ``a5_scan_and_clock_tree.rst``
