@@ -12,7 +12,7 @@ The block is **not signed off**. The RTL, testbench, protocol models, scan and t
 |---|---|---|---|
 | clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | placed +1.3 ps (ideal clocks); after the tree -52.9 ps on `rst_n` | a5, 5c829fb |
 | hold | met at FF and SS with 10 ps uncertainty | after the tree -91.6 ps on scan inputs | a5, 5c829fb |
-| register port `rp_clk` | 10 ns, asynchronous | met after placement (5.8 ns of slack) | a5, 5c829fb |
+| register port `rp_clk` | 10 ns, asynchronous | met after placement (5.79 ns of slack on `rp_ack`) | a5, 5c829fb |
 | latency, one pass | at most 10 cycles | 9 cycles | bench `test=workload`, 5c829fb |
 | latency, two passes | at most 17 cycles | 17 cycles | bench `test=workload`, 5c829fb |
 | throughput, no chaining | 999 vectors per 1000 cycles or more | 1000 | bench `test=workload`, 5c829fb |
