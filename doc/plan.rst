@@ -357,3 +357,8 @@ M8, M9   1.6 um mesh at 21.6 and 32 um          fed from the bumps at sign-off's
 ======== ====================================== ==============================================
 
 The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, from M7 to M8 0.08 um and from M8 to M9 0.114 um, to keep the deck's via spacing. Signals use M1 to M7.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge and ``rp_clk`` beside it. Each stage's register group, each SRAM and each configuration register group has its own clock gate, 161 in all, and the tree is built below them by the flow with its wires estimated on M5. The SRAM clock pins stay on their own clock gates, which keeps them within the register tree's arrivals. Port budgets count from the mean clock arrival at the registers, so every register on a port path must lie within 30 ps of that mean at every corner. The stock tree does not meet this (run records a4 and a5), and a spine along the length, balanced over the stage clock gates, is planned in its place.
