@@ -12,6 +12,7 @@ SRAM_MODELS := model/fakeram_256x64.sv model/fakeram7_64x256.sv
 .PHONY: check-floorplan check-floorplan-bad check-utilization check-pins check-skew check-vt check-xprop check-scan
 
 check-floorplan:
+	ODB=$(CHECK_RESULTS_A)/2_floorplan.odb REVISION=A $(CHECK_OPENROAD) scripts/utilization.tcl
 	ODB=$(CHECK_RESULTS_A)/$(CHECK_STAGE).odb REVISION=A $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 
 # Each case writes a faulty copy of the placed database, and the check must fail on it with

@@ -68,10 +68,8 @@ if {abs($die_length - $length) > 0.001} {
 report outline $problems [format "%.3f x %.3f um" $die_length [expr {double([$die dy]) / $dbu}]]
 
 # utilization
-# Cells and macros over the core, taps counted with cells. The band allows for the buffers,
-# repair and hold cells that later stages add to the starting figure of 42%.
-set target [expr {$revision eq "B" ? 42.0 / 0.95 : 42.0}]
-set band 3.0
+# The starting utilization of 42% is held on the floorplan database by scripts/utilization.tcl.
+# Here the figure after placement is only printed, since repair and hold cells add to it.
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -83,11 +81,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-set problems {}
-if {abs($utilization - $target) > $band} {
-  lappend problems [format "%.1f%%, outside %.1f%% +- %.1f" $utilization $target $band]
-}
-report utilization $problems [format "%.1f%% (%.1f%% +- %.1f)" $utilization $target $band]
+puts [format "INFO  utilization of this database: %.1f%%" $utilization]
 
 # macro row
 # place_macro aligns macro pins to the routing tracks, so a macro may stand up to one M4
