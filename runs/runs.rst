@@ -11,6 +11,8 @@ a2     758552d     24 ALUs  synthesis not run      not run     not run    not ru
 a3     2f36e9c     24 ALUs  placed    -9.7         -0.011      not run    not run   not run       not measured
 a4     2f36e9c     24 ALUs  GRT       -178.5       not taken   not run    7,076     not run       not measured
 a5     5c829fb     24 ALUs  CTS       -52.9        not taken   -91.6      not run   not run       11,294
+b1     5c829fb     24 ALUs  placed    +6.9         0           not run    not run   not run       not measured
+a6     5c829fb     24 ALUs  placed    +0.2         0           not run    not run   not run       not measured
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
@@ -20,3 +22,4 @@ Records
 * a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
 * a4: placement density against global-route congestion, ``a4_density_and_global_route.rst``
 * a5: scan, placement repair and the clock tree, ``a5_scan_and_clock_tree.rst``
+* b1 and a6: revision B through placement, and the CI placement of revision A, ``b1_revision_b_placement.rst``
