@@ -18,8 +18,10 @@ The block is **not signed off**. The RTL, testbench, protocol models, scan and t
 | throughput, no chaining | 999 vectors per 1000 cycles or more | 1000 | bench `test=workload`, 5c829fb |
 | throughput, every vector chains | 499 vectors per 1000 cycles or more | 500 | bench `test=workload`, 5c829fb |
 | cells | about 50,000 (planned size 100,000 in sign-off) | 69,814 after synthesis, 83,650 placed with taps | a3, a5 |
-| utilization, revision A | 42% starting | 43.8% placed (cells, taps and macros over the core) | a5, 5c829fb |
-| utilization, revision B | about 47% | not run | |
+| utilization, revision A | 42% starting | 42.3% at floorplan, 45.3% placed (cells, taps and macros over the core) | a6, 5c829fb |
+| utilization, revision B | about 47% | 44.6% at floorplan by the same reading, 24.3% of the area outside the macros | b1, 5c829fb |
+| revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged; 62 east pins in order at their heights | b1, 5c829fb |
+| revision B, setup | as revision A | placed +6.9 ps (ideal clocks) | b1, 5c829fb |
 | SLVT share | at most 32% of cells | 8.7% placed | a5, 5c829fb |
 | scan | full scan, 16 chains, chain 15 on `rp_clk` | 11,364 scan flops, chains of 751 or 752 and 87 | a5, 5c829fb |
 | static IR drop | 3% per rail | not run | |
@@ -34,7 +36,7 @@ Slack figures before the clock tree use ideal clocks and placement parasitics. S
 * Global routing overflows in the middle 60% of the length, where the key, operand and read-back gathers meet (run a4). Neither density 0.62 nor 0.40 routes as placed.
 * The stock clock tree gives about 220 ps of spread over the registers and 294 ps over the port registers (run a4), against sign-off's 30 ps from the mean. The planned spine is not built yet.
 * Hold after the tree misses by up to 91.6 ps on scan inputs across clock-gate branches (run a5).
-* Revision B has not been laid out, so the pin comparison and revision B's utilization have not run.
+* Revision B is placed but not yet taken through the clock tree or routing.
 * Three mutant survivors change nothing that an output shows within the specification: the row of action-data bank 7 (unused with 24 ALUs), the AD stage's clock-gate enable, and a logic reset of one cycle, which the 4-cycle minimum excludes.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The scan shift simulation (`make check-scan`) has not yet run on a routed netlist.
