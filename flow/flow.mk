@@ -1,5 +1,9 @@
 FLOW_REVISION ?= A
 FLOW_THREADS ?= 8
+# The detailed router is the one stage that scales with threads, and nothing else runs
+# beside it, so that its memory peaks are its own.
+FLOW_ROUTE_THREADS ?= 14
+flow_threads_route = $(FLOW_ROUTE_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 
 flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -40,7 +44,7 @@ flow_stages := synth floorplan place cts route finish
 # so touching a file reruns nothing and a changed script reruns its stage and the later ones.
 $(flow_stamps)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(flow_inputs_$*); echo "$(FLOW_THREADS) $(flow_dont_use_synth)"; } > $@.new
+	@{ sha256sum $(flow_inputs_$*); echo "$(FLOW_THREADS)$(if $(flow_threads_$*), $(flow_threads_$*)) $(flow_dont_use_synth)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 ifeq ($(FLOW_REVISION),A)
@@ -81,7 +85,7 @@ flow_jemalloc := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 	@test -f $(flow_jemalloc) || { echo "route: $(flow_jemalloc) is missing (install libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(flow_jemalloc) $(flow_orfs) do-route
+	LD_PRELOAD=$(flow_jemalloc) $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs)) do-route
 	touch $@
 
 $(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/route.done
