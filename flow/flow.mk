@@ -33,7 +33,7 @@ flow_inputs_place := $(flow_root)/flow/layout.mk $(flow_root)/flow/place_repair.
 	$(flow_root)/flow/vector_columns.tcl $(flow_root)/flow/vector_release.tcl
 flow_inputs_cts := $(flow_root)/flow/layout.mk $(flow_root)/flow/cts_prepare.tcl $(flow_root)/flow/cts_repair.tcl \
 	$(flow_root)/flow/clock_tree.tcl
-flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route_layers.tcl
+flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow_root)/flow/route_layers.tcl
 flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
 
 flow_stages := synth floorplan place cts route finish

@@ -40,13 +40,7 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_repair.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
-
-# The middle of the length is over capacity for the detailed router, which cannot converge
-# there. It stops after iteration 2, so that the stage ends with a database that sign-off
-# can measure, and antenna repair after routing waits for a clean route.
-export DETAILED_ROUTE_END_ITERATION = 2
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+include $(FLOW_ROOT)/flow/route.mk
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_report.tcl
