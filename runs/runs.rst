@@ -21,6 +21,7 @@ a10    b0cfac5     frozen   DRT       not taken    not taken   not taken  0     
 a11    01815bb     rebuilt  GRT       -148 (1 end) -0.1        -39.6      0         not routed    13,424
 a12    01815bb     rebuilt  placement not taken    not taken   not run    not run   not run       not measured
 a13    78c0e8d     rebuilt  CTS       -547.0       -181.9      not taken  not run   not run       not measured
+b3     6c8cced     rebuilt  GRT       -116.6       -2.25       +8.7       0         not routed    14,551
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
@@ -38,4 +39,6 @@ Records
 * a11: the netlist with the rebuilt key crossbar through global routing, with the late SRAM clock of its tree, ``a11_key_crossbar_flow.rst``
 * a12: the operand logic held in its columns during global placement, which diverged, ``a12_operand_columns.rst``
 * a13: the SRAM clock gates beside their pins and the spine's rule, on run a11's placement, ``a13_sram_clock_gates.rst``
+* a14: the first detailed route of revision A, ``a14_first_detailed_route.rst``
+* b3: revision B of the rebuilt netlist through global routing, ``b3_revision_b_global_route.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.
