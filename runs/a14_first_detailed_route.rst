@@ -3,6 +3,8 @@ Run a14: the first detailed route of revision A
 
 Run a14 is the release flow of revision A from a clean work folder, with the netlist of commit 01815bb and the scripts of commit 6c8cced. Synthesis, floorplan, placement and the clock tree ran with ``make`` and 8 threads. Global routing ran with the flow's own stage and 8 threads, and detailed routing with 14 threads and jemalloc, alone on the machine. Run b3 placed revision B beside it.
 
+.. image:: a14_route.png
+
 Synthesis, placement and clock tree
 -----------------------------------
 
@@ -42,7 +44,7 @@ Setup repair with global-route parasitics took 269 violating endpoints from -97.
 Detailed routing
 ----------------
 
-The router ran to iteration 6 (``flow/route.mk``), with antenna repair after routing left out. Iteration 0 took 52 minutes and ended with 252,186 violations. Its batches peaked at 47.3 GB, so the machine's 48 GB held only with a swap file of 32 GB added for the run:
+The router first ran with ``DETAILED_ROUTE_END_ITERATION = 6`` (commit 6c8cced). Iteration 0 took 52 minutes and ended with 252,186 violations. Its batches peaked at 47.3 GB, so the machine's 48 GB held only with a swap file of 32 GB added for the run:
 
 .. code-block:: text
 
@@ -54,7 +56,35 @@ The router ran to iteration 6 (``flow/route.mk``), with antenna repair after rou
    eolKeepOut           0      0  49329      0  20410      0  24985      0   3470      0   1110      0     63
    [INFO DRT-0267] cpu time = 11:40:18, elapsed time = 00:51:43, memory = 5072.29 (MB), peak = 47293.24 (MB)
 
+Iteration 1 had reached 30% after 21 minutes with 240,855 violations, 4% fewer, and was stopped, since at that rate iterations 1 to 6 would not have ended in time for a sign-off run. The route stage now ends after iteration 0 (commit 840f8e0), and was run again from the same global-route database. It gave the same 252,186 violations in 64 minutes, with a peak of 48.4 GB. Fill, the final report and the GDS took another 10 minutes.
+
+The router's report lists at most 10,000 violations of each type, 63,110 in all. ``scripts/route_markers.py`` counts them along the length:
+
+=============== ======== =============== ========
+x (um)          markers  x (um)          markers
+=============== ======== =============== ========
+0 to 80         1,209    280 to 320      8,099
+80 to 120       2,242    320 to 360      3,969
+120 to 160      9,343    360 to 400      3,424
+160 to 200      16,958   400 to 440      2,864
+200 to 240      8,264    440 to 480      814
+240 to 280      5,900    480 to 560      24
+=============== ======== =============== ========
+
+All but 282 lie in the logic band below the macro row, and 41% on M2, which carries the pin access. They follow the nets across the length (``make report-crossings``: 3,289 nets at x = 160 um and 3,456 at x = 200 um), and the picture shows the same band filled with wiring from about x = 100 to 450 um. Global routing counts tracks only, and its zero overflow does not cover the end-of-line keep-out and cut spacing rules, which make up most of the markers. The detailed router needs fewer tracks across the band: fewer nets along the length, or a taller logic band.
+
+Timing after routing
+--------------------
+
+The flow's final report, with parasitics extracted from the routed layout, shows -286.8 ps at SS on 966 endpoints (TNS -43.8 ns), 979 slew violations, and hold misses on 3 endpoints, the worst -1.6 ps at FF from ``hv_in_data[300]``. The worst setup path runs from a counter-lane configuration register to ``pipeline.lane0.bytes[11]``. One net on it, in the band of violations, has a slew of 630 ps and 209 ps of wire delay, so the routed wires there are far longer than the global route planned:
+
+.. code-block:: text
+
+     13   58.62   56.44   40.30  925.71 v _113957_/Y (AND2x4_ASAP7_75t_SL)
+                630.22  209.44 1135.15 v place25266/A (BUFx12f_ASAP7_75t_SL)
+      8   32.09   48.24   86.60 1221.75 v place25266/Y (BUFx12f_ASAP7_75t_SL)
+
 Not run
 -------
 
-Iterations 1 to 6 of the detailed route, fill, the GDS and the whole sign-off run are not part of this record yet.
+The whole sign-off run on this database is recorded below once it ends.

@@ -21,6 +21,7 @@ a10    b0cfac5     frozen   DRT       not taken    not taken   not taken  0     
 a11    01815bb     rebuilt  GRT       -148 (1 end) -0.1        -39.6      0         not routed    13,424
 a12    01815bb     rebuilt  placement not taken    not taken   not run    not run   not run       not measured
 a13    78c0e8d     rebuilt  CTS       -547.0       -181.9      not taken  not run   not run       not measured
+a14    840f8e0     rebuilt  DRT       -286.8       -43.8       -1.6       0         252,186       14,489
 b3     6c8cced     rebuilt  GRT       -116.6       -2.25       +8.7       0         not routed    14,551
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
