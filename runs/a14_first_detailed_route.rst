@@ -84,7 +84,49 @@ The flow's final report, with parasitics extracted from the routed layout, shows
                 630.22  209.44 1135.15 v place25266/A (BUFx12f_ASAP7_75t_SL)
       8   32.09   48.24   86.60 1221.75 v place25266/Y (BUFx12f_ASAP7_75t_SL)
 
-Not run
--------
+The whole sign-off run
+----------------------
 
-The whole sign-off run on this database is recorded below once it ends.
+``make signoff`` ran on the finished flow (every stage up to date), so its 36 minutes and 12.0 GB (largest process) cover the sign-off command and the project's checks only. From a clean checkout the flow stages of this run add about 3 hours 12 minutes (synthesis 3, floorplan 3, placement 63, clock tree 12, global route 38, detailed route 64, finish and GDS 10 minutes), with the detailed router's 48.4 GB as the peak.
+
+``signoff run signoff/mau.toml --record`` took 30 minutes and wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mau (not signed off): 10 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every check that failed outright did so only on its pending row, because it now passes: the bench on the synthesized and the final netlist, equivalence, the RTL comparison, structure, crossings, placement, macros, grid, antenna (the kit has no antenna rules), power (180.9 mW at TT on the workload), static IR drop (2.80% on VDD and 1.97% on VSS against 3%), corners and parasitics. Those rows are removed. The six open checks stand in ``signoff/pending`` with these figures:
+
+============ ==================================================================================
+check        run a14
+============ ==================================================================================
+routing      64,569 shorts and 142,140 markers in 42 rule classes; no open net
+drc          13,351 markers in 24 rule classes, mostly M4 bends and spacing and V3 to V5 spacing
+lvs          2,600 shorts (metal traced to the cells' pins), among them VDD to VSS
+slack        setup -286.8 ps at SS on 963 endpoints (TNS -43.8 ns), -93.0 ps at TT; hold -0.9 ps at FF on 2 endpoints
+clocks       port registers of clk up to 59.3 ps from the mean at SS against 50; clock slew 71.6 ps at TT on 5 pins
+electrical   979 pins over the slew limit at SS, one over capacitance
+============ ==================================================================================
+
+All six follow from the detailed route's violations: the shorts and rule markers directly, and the slack, slew and skew misses through the detoured wires in the same band. The worst setup paths at SS and FF are those of the flow's final report above, and sign-off names the same endpoints (``pipeline.lane0.bytes[11]`` at SS, ``input_buffer.gen_entry[0].data[300]`` for hold at FF). Sign-off's own notes say that the SRAM timing and power rest on typical-only views, so those figures are estimates, and that ASAP7 has no LVS deck, so LVS traces metal to the cells' pins and extracts no device.
+
+The project's own checks:
+
+======================= ======== =====================================================================
+step                    verdict  result
+======================= ======== =====================================================================
+signoff-scan-A          PASS     64 bits through each of the 16 chains of the final netlist, longest 752 flops
+signoff-xprop           PASS     no control output unknown in 40 cycles after reset
+signoff-utilization-A   PASS     44.7% of the core for cells and macros at the floorplan
+signoff-skew-A          FAIL     port registers up to 57.6, 58.2 and 57.5 ps from the mean at SS, TT and FF, against 30 ps
+signoff-vt-A            PASS     SLVT 10.0% of the cells
+signoff-floorplan-A     PASS     floorplan and layer settings of the final database
+signoff-pins            FAIL     revision B has no final database
+======================= ======== =====================================================================
+
+With placement parasitics the port registers lay within 16.9 ps of the mean. With the routed parasitics the clock arrives at the registers over 96 ps at SS (648.5 to 744.3 ps), so the tree's balance, built on estimated wires, does not hold once the clock nets are routed through the band of violations.
+
+Next
+----
+
+The route cannot be cleaned by more router iterations. The demand across the middle of the length must fall, or the band must grow: the operand multiplexers placed away from their ALUs (928 AD nets across x = 290 um) are the first target, then the configuration selects that run along the length (``configuration.key_selects`` and ``configuration.lanes``, on the worst setup paths).

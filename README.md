@@ -2,30 +2,30 @@
 
 Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, and revision B, which is 5% shorter.
 
-![Revision A after the clock tree (run a13)](runs/a13_cts.png)
+![Revision A after detailed routing (run a14)](runs/a14_route.png)
 
-The block is **not signed off**. The RTL was frozen at commit c06f844 (see the specification, section RTL freeze), and one change since, commit 01815bb, rebuilt the key crossbar so that it no longer gathers the whole vector in one place (runs a10 and a11). The detailed router ran out of the machine's 48 GB on the former netlist (run a10). With the new netlist, global routing of revision A converges with 21% less demand and more than half of each horizontal layer free (run a11), and a rebuilt clock tree clocks the SRAMs just ahead of the registers (run a13), but no detailed route, GDS or whole sign-off run exists yet, and every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL was frozen at commit c06f844 (see the specification, section RTL freeze), and one change since, commit 01815bb, rebuilt the key crossbar so that it no longer gathers the whole vector in one place (runs a10 and a11). Revision A has been taken to a routed database and GDS, and the whole sign-off run has been made on it (run a14). Apart from six open checks, every check passes, among them the bench on the final netlist, equivalence, crossings, power and static IR drop, but the detailed router leaves 252,186 violations in the middle of the logic band after its first iteration, and routing, DRC, LVS, slack, clocks and electrical checks fail there. More router iterations do not clean it, so the demand across the middle of the length must fall first. Revision B is placed and globally routed (run b3). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | placed +0.2 ps (ideal clocks); at global route -311.7 ps at SS after repair, with clock arrivals 242 ps apart | a9, 38069ce |
-| hold | met at FF and SS with 10 ps uncertainty | after the tree -21.0 ps at SS (a8); at global route repaired to the flow's 15 ps margin with 1,790 more hold buffers | a9, 38069ce |
-| port-register skew | within 30 ps of the mean arrival at every corner | 16.9, 14.9 and 15.4 ps at SS, TT and FF (placement parasitics) | a13, 78c0e8d |
-| register port `rp_clk` | 10 ns, asynchronous | met after the tree | a8, 930f0cf |
+| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | -286.8 ps at SS after detailed routing, on 963 endpoints (sign-off); -51.4 ps at global route; -5.7 ps after the tree with placement parasitics | a14, 840f8e0 |
+| hold | met at FF and SS with 10 ps uncertainty | -0.9 ps at FF on 2 endpoints after detailed routing (sign-off) | a14, 840f8e0 |
+| port-register skew | within 30 ps of the mean arrival at every corner | 57.6, 58.2 and 57.5 ps at SS, TT and FF with routed parasitics (`make check-skew`); 16.9, 14.9 and 15.4 ps with placement parasitics | a14, 840f8e0 |
+| register port `rp_clk` | 10 ns, asynchronous | met after detailed routing (sign-off) | a14, 840f8e0 |
 | latency, one pass | at most 10 cycles | 9 cycles | bench `test=workload`, c06f844 |
 | latency, two passes | at most 17 cycles | 17 cycles | bench `test=workload`, c06f844 |
 | throughput, no chaining | 999 vectors per 1000 cycles or more | 1000 | bench `test=workload`, c06f844 |
 | throughput, every vector chains | 499 vectors per 1000 cycles or more | 500 | bench `test=workload`, c06f844 |
-| cells | about 50,000 (planned size 100,000 in sign-off) | 86,087 after synthesis with the kept key groups (a11); 110,925 instances after the tree of the former netlist, with 6,793 taps and 10,796 hold buffers (a8) | a11, 01815bb; a8, 930f0cf |
-| utilization, revision A | 42% starting | 44.4% at floorplan (cells, taps and macros over the core) | a11, 01815bb |
-| utilization, revision B | about 47% | 46.1% at floorplan by the same reading, 26.5% of the area outside the macros | b2, b98e180 |
-| revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged; 62 east pins in order at their heights; east-most north or south pin at 474.7 of 478.8 um | b2, b98e180 |
-| SLVT share | at most 32% of cells | 7.7% after the tree | a8, 930f0cf |
-| scan | full scan, 16 chains, chain 15 on `rp_clk` | 11,364 scan flops; shift simulation passes through all 16 chains on the placed netlist | a8 netlist, 13f691a |
-| static IR drop | 3% per rail | stand-in on the clock-tree database: 2.88% VDD, 2.19% VSS with the present grid (M6 straps at 10.8 um); sign-off not run | a9, 38069ce |
-| routing layers | signals M1 to M7, power on M8 and M9 | set in the flow; global routing converges with zero overflow in 11 iterations, 33.9% of the tracks used, M4 46.5% and M6 37.5%; detailed routing of the former netlist ran out of memory in its first iteration | a11, 01815bb; a10, b0cfac5 |
+| cells | about 50,000 (planned size 100,000 in sign-off) | 86,087 after synthesis with the kept key groups; 112,503 after the tree, with taps and 670 hold buffers | a14, 840f8e0 |
+| utilization, revision A | 42% starting | 44.7% at floorplan, cells, taps and macros over the core (`make check-utilization`) | a14, 840f8e0 |
+| utilization, revision B | about 47% | 47.1% at floorplan by the same reading, 27.8% of the area outside the macros | b3, 6c8cced |
+| revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged and 62 east pins in order on the clock-tree databases; no final database of revision B yet | b3, 6c8cced |
+| SLVT share | at most 32% of cells | 10.0% in the final database | a14, 840f8e0 |
+| scan | full scan, 16 chains, chain 15 on `rp_clk` | 11,364 scan flops; shift simulation passes through all 16 chains of the final netlist | a14, 840f8e0 |
+| static IR drop | 3% per rail | 2.80% VDD, 1.97% VSS (sign-off, at the workload's 180.9 mW) | a14, 840f8e0 |
+| routing layers | signals M1 to M7, power on M8 and M9 | no net above M7 (sign-off); global routing converges with zero overflow, 33.7% of the tracks used; the detailed router leaves 252,186 violations after iteration 0 | a14, 840f8e0 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, 01815bb |
 | mutants | 85% and 70% caught | 29 of 30 and 17 of 20 caught; four survivors that no output shows, listed below | sign-off, 01815bb |
 
@@ -33,14 +33,15 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 
 ## Open items and known weaknesses
 
-* No detailed routing, GDS or whole sign-off run yet (`signoff/pending`). On the former netlist the detailed router, with jemalloc, still passed 46 GB in the last batch of its first iteration, with 160,782 violations at 90% (run a10). The rebuilt key crossbar lowers the global-route demand by 21% (run a11), but the operand multiplexers of all ALUs are placed in the middle of the length, so that every bit of the AD vector crosses it 1.8 times (928 nets). Holding them packed in their columns made global placement diverge (run a12); a placement region for each ALU is next.
-* Run a11's tree clocked the SRAMs up to 145 ps late, through each SRAM's own clock gate and its long wire. With the gates moved beside their pins (run a13) the SRAMs are clocked 4 to 18 ps ahead of the registers at SS, against a plan of 20 ps, but that tree has not yet been routed. Its stage report shows -547.0 ps on a scan-out port whose chain ends 400 um from the pin, and -90.4 ps between registers on the take signal's fan-out over the vector.
-* With global-route parasitics the clock arrives at the registers and SRAMs between 741 and 983 ps at SS, against 32 ps of spread with the placement parasitics that the tree was balanced on, and setup misses by 311.7 ps (run a9). The tree must be balanced on routed parasitics.
-* The grid of runs a8 and a9 was built at floorplan under a former grid script and rebuilt on later databases by `scripts/regrid.tcl`. A clean `make` builds the present grid at floorplan. The stand-in drop of 2.88% on VDD leaves little margin to 3%.
-* Revision B of the frozen netlist has a floorplan only (run b2).
+* The first detailed route of revision A stops after iteration 0 with 252,186 violations, almost all in the logic band between x = 120 and 320 um (run a14). Iteration 1 removed few of them at a higher cost, so more iterations do not help. Sign-off reads 64,569 shorts and 142,140 rule markers in the routing, 13,351 DRC markers and 2,600 LVS shorts in the GDS. The demand across the middle of the length must fall: the operand multiplexers of all ALUs are placed in the middle, so that every bit of the AD vector crosses it 1.8 times (928 nets, run a11). Holding them packed in their columns made global placement diverge (run a12); a placement region for each ALU is next.
+* Setup misses by 286.8 ps at SS on 963 endpoints after routing, through wires that the router detoured in that band (630 ps of slew on the worst path), and by 51.4 ps at global route, on paths from configuration registers (key selects and counter-lane settings) that run along the length. Hold misses by 0.9 ps at FF on two endpoints.
+* With placement parasitics the port registers lie within 16.9 ps of the mean arrival, and with the routed parasitics within 59.3 ps, against 30 ps in the specification and 50 ps in sign-off. The tree must be balanced on routed parasitics, once the route is clean.
+* The detailed router needs 48.4 GB at its peak, more than the machine's 48 GB, and ran with a swap file of 32 GB (run a14).
+* Revision B is placed and globally routed (run b3: zero overflow, -116.6 ps at global route), but not detail-routed, so the pin comparison of the final databases fails.
+* `make signoff` has run only on a built flow (36 minutes). From a clean checkout its flow stages add about 3 hours 12 minutes (run a14).
 * Four mutant survivors change nothing that an output shows within the specification: a read of exact-match bank 4 in slots that no table owns, a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum).
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
-* The scan shift simulation (`make check-scan`) has not yet run on a routed netlist.
+* The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
 
 ## Layout of the repository
 
@@ -58,7 +59,7 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which makes every check of the sign-off), OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, rumur for `make model`, and jemalloc (Debian package `libjemalloc2`) for the route stage, whose detailed router runs with it preloaded. `.ci/run` installs the Debian packages that CI uses.
+The project needs these installed tools: `signoff` (the sign-off command, which makes every check of the sign-off), OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, rumur for `make model`, and jemalloc (Debian package `libjemalloc2`) for the route stage, whose detailed router runs with it preloaded. The detailed router peaks at 48.4 GB on revision A, so a machine of 48 GB needs swap space for that stage. `.ci/run` installs the Debian packages that CI uses.
 
 ## Commands
 
