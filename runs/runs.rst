@@ -28,6 +28,8 @@ b3     6c8cced     rebuilt  GRT       -116.6       -2.25       +8.7       0     
 Records
 -------
 
+``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a14). The next whole run is compared with it.
+
 * a1: first placement of the full design, ``a1_first_placement.rst``
 * a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
 * a4: placement density against global-route congestion, ``a4_density_and_global_route.rst``
