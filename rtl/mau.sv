@@ -66,7 +66,8 @@ module mau #(
   logic [7:0]                  access_row;
   logic [255:0]                access_wdata;
   logic                        access_done;
-  logic [255:0]                access_rdata;
+  logic [2:0]                  access_word;
+  logic [31:0]                 access_rdata;
 
   logic                        request_ready;
   logic                        request_valid;
@@ -165,6 +166,7 @@ module mau #(
     .access_bank      (access_bank),
     .access_row       (access_row),
     .access_wdata     (access_wdata),
+    .access_word      (access_word),
     .access_done      (access_done),
     .access_rdata     (access_rdata),
     .cnt0_valid       (cnt0_valid),
@@ -213,6 +215,7 @@ module mau #(
     .access_bank      (access_bank),
     .access_row       (access_row),
     .access_wdata     (access_wdata),
+    .access_word      (access_word),
     .access_done      (access_done),
     .access_rdata     (access_rdata)
   );

@@ -25,8 +25,9 @@ module mau_config #(
   output logic [3:0]                   access_bank,
   output logic [7:0]                   access_row,
   output logic [255:0]                 access_wdata,
+  output logic [2:0]                   access_word,
   input  logic                         access_done,
-  input  logic [255:0]                 access_rdata
+  input  logic [31:0]                  access_rdata
 );
 
   import mau_pkg::*;
@@ -155,7 +156,8 @@ module mau_config #(
 
   logic [31:0] memory_value;
 
-  assign memory_value = access_rdata[32*read_word +: 32];
+  assign access_word = read_word;
+  assign memory_value = access_rdata;
 
   // configuration registers
   logic [TABLES-1:0][6:0]  table_control;

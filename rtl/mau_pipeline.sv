@@ -24,8 +24,9 @@ module mau_pipeline
   input  logic [3:0]             access_bank,
   input  logic [7:0]             access_row,
   input  logic [255:0]           access_wdata,
+  input  logic [2:0]             access_word,
   output logic                   access_done,
-  output logic [255:0]           access_rdata,
+  output logic [31:0]            access_rdata,
   output logic                   cnt0_valid,
   output logic [15:0]            cnt0_index,
   output logic [13:0]            cnt0_bytes,
@@ -273,7 +274,7 @@ module mau_pipeline
   logic [MATCH_BANKS-1:0]                 cm_read_bank;
   logic [VECTOR_BITS-1:0]                 match_word;
   logic                                   match_read_done;
-  logic [63:0]                            match_read_data;
+  logic [31:0]                            match_read_data;
 
   // A register read of an exact-match bank is taken into the bubble's own vector, in the
   // four containers beside the bank's pins, and gathered to the read register from there in
@@ -317,14 +318,25 @@ module mau_pipeline
 
   assign match_read_done = advance & ~logic_reset & cm_valid & cm_bubble & (cm_target == TARGET_MATCH) & ~access_write;
 
-  for (genvar i = 0; i < 64; i++) begin : match_read_bit
-    logic [MATCH_BANKS-1:0] bank_bit;
+  // read word selects
+  // A register read returns one 32-bit word, so each word is selected where it lies
+  // in the vector and only the selected word is gathered across the block.
+  logic [7:0] read_word_select;
+
+  for (genvar w = 0; w < 8; w++) begin : read_word_decode
+    assign read_word_select[w] = access_word == 3'(w);
+  end
+
+  for (genvar j = 0; j < 32; j++) begin : match_read_bit
+    logic [MATCH_BANKS-1:0][1:0] bank_bit;
 
     for (genvar b = 0; b < MATCH_BANKS; b++) begin : bank
-      assign bank_bit[b] = cm_data[16*MATCH_COLUMN[b] + i];
+      for (genvar w = 0; w < 2; w++) begin : word
+        assign bank_bit[b][w] = cm_read_bank[b] & read_word_select[w] & cm_data[16*MATCH_COLUMN[b] + 32*w + j];
+      end
     end
 
-    assign match_read_data[i] = |(cm_read_bank & bank_bit);
+    assign match_read_data[j] = |bank_bit;
   end
 
   // RS: resolution, mask, addresses, chain decision and lane reports
@@ -514,7 +526,7 @@ module mau_pipeline
   logic [ACTION_BANKS-1:0]               op_read_bank;
   logic                                  op_read_instruction;
   logic                                  action_read_done;
-  logic [255:0]                          action_read_data;
+  logic [31:0]                           action_read_data;
 
   assign op_enable = (advance & (ad_valid | op_valid)) | logic_reset;
 
@@ -541,18 +553,21 @@ module mau_pipeline
 
   assign action_read_done = advance & ~logic_reset & op_valid & op_bubble & (op_target != TARGET_MATCH) & ~access_write;
 
-  for (genvar i = 0; i < 64; i++) begin : action_read_bit
-    logic [ACTION_BANKS-1:0] bank_bit;
+  for (genvar j = 0; j < 32; j++) begin : action_read_bit
+    logic [ACTION_BANKS-1:0][1:0] bank_bit;
+    logic [7:0]                   instruction_bit;
 
     for (genvar a = 0; a < ACTION_BANKS; a++) begin : bank
-      assign bank_bit[a] = op_data[64*a + i];
+      for (genvar w = 0; w < 2; w++) begin : word
+        assign bank_bit[a][w] = op_read_bank[a] & read_word_select[w] & op_data[64*a + 32*w + j];
+      end
     end
 
-    assign action_read_data[i] = (|(op_read_bank & bank_bit)) | (op_read_instruction & op_data[16*(i/8) + i%8]);
-  end
+    for (genvar w = 0; w < 8; w++) begin : instruction_word
+      assign instruction_bit[w] = op_read_instruction & read_word_select[w] & op_data[16*(4*w + j/8) + j%8];
+    end
 
-  for (genvar i = 64; i < 256; i++) begin : instruction_read_bit
-    assign action_read_data[i] = op_read_instruction & op_data[16*(i/8) + i%8];
+    assign action_read_data[j] = (|bank_bit) | (|instruction_bit);
   end
 
   // EX: alus and predicated write-back
@@ -710,7 +725,7 @@ module mau_pipeline
   );
 
   always_ff @(posedge read_clk) begin
-    access_rdata <= match_read_done ? {192'b0, match_read_data} : action_read_data;
+    access_rdata <= match_read_done ? match_read_data : action_read_data;
   end
 
   // occupancy
