@@ -236,7 +236,7 @@ read of any word (SRAM)       one register bubble, which reads the SRAM at its r
 
 A register bubble takes an XB slot and travels the pipeline as a slot without a vector. For an exact-match bank it uses the SRAM port at the EM stage, and for an action-data bank or the instruction memory at the AD stage. A write is done when the SRAM takes it, and a read when its data is registered. A read cut by a core reset after its SRAM read but before its data is registered is read again after the reset, since a read has no side effect.
 
-An SRAM access is set up in the cycle after its request is taken. Its direction, memory, bank, row and 256-bit write word are decoded from the request and registered then, and the SRAMs are driven from these registers until the next access is set up. A high-half write therefore takes the staging register and the written half together as one word when it is taken, and keeps that word until the SRAM takes it. The pipeline holds the read data from the end of the read, and the register port selects the addressed part into its read register in the next cycle, when it answers the access.
+An SRAM access is set up in the cycle after its request is taken. Its direction, memory, bank, row and 256-bit write word are decoded from the request and registered then, and the SRAMs are driven from these registers until the next access is set up. A high-half write therefore takes the staging register and the written half together as one word when it is taken, and keeps that word until the SRAM takes it. The pipeline selects the addressed 32-bit word of the read where each word lies in the vector, so that only that word is gathered across the length, and holds it from the end of the read. The register port takes it into its read register in the next cycle, when it answers the access.
 
 Register map
 ~~~~~~~~~~~~
