@@ -14,8 +14,10 @@
     "rtl/mau_load_register.sv",
     "rtl/mau_match_bank.sv",
     "rtl/mau_operand.sv",
+    "rtl/mau_operand_group.sv",
     "rtl/mau_output_buffer.sv",
     "rtl/mau_pipeline.sv",
+    "rtl/mau_read_group.sv",
     "rtl/mau_register_port.sv",
     "rtl/mau_reset_sync.sv",
     "rtl/mau_resolver.sv",

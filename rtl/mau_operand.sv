@@ -54,20 +54,17 @@ module mau_operand
     assign source[c] = high_select[c/4] & low_select[c%4];
   end
 
-  for (genvar i = 0; i < 16; i++) begin : operand_bit
-    logic [CONTAINERS-1:0] container_bit;
-    logic [GROUPS-1:0]     part;
+  logic [GROUPS-1:0][15:0] part;
 
-    for (genvar c = 0; c < CONTAINERS; c++) begin : container
-      assign container_bit[c] = pass_input[16*c+i];
-    end
-
-    for (genvar g = 0; g < GROUPS; g++) begin : group
-      assign part[g] = |(source[GROUP_CONTAINERS*g +: GROUP_CONTAINERS] & container_bit[GROUP_CONTAINERS*g +: GROUP_CONTAINERS]);
-    end
-
-    assign selected[i] = (~from_container & field[i]) | (|part);
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    mau_operand_group #(.WIDTH(GROUP_CONTAINERS)) gather (
+      .source    (source[GROUP_CONTAINERS*g +: GROUP_CONTAINERS]),
+      .container (pass_input[16*GROUP_CONTAINERS*g +: 16*GROUP_CONTAINERS]),
+      .part      (part[g])
+    );
   end
+
+  assign selected = ({16{~from_container}} & field) | part[0] | part[1] | part[2] | part[3];
 
   // operation decode, predication folded into the selects
   for (genvar i = 0; i < 16; i++) begin : operation_decode

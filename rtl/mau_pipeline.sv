@@ -327,17 +327,27 @@ module mau_pipeline
     assign read_word_select[w] = access_word == 3'(w);
   end
 
-  for (genvar j = 0; j < 32; j++) begin : match_read_bit
-    logic [MATCH_BANKS-1:0][1:0] bank_bit;
+  // The banks' words run in two chains, from the west end and from the east end.
+  localparam int MATCH_WEST = 6;
+  logic [MATCH_BANKS+1:0][31:0] match_chain;
 
-    for (genvar b = 0; b < MATCH_BANKS; b++) begin : bank
-      for (genvar w = 0; w < 2; w++) begin : word
-        assign bank_bit[b][w] = cm_read_bank[b] & read_word_select[w] & cm_data[16*MATCH_COLUMN[b] + 32*w + j];
-      end
-    end
+  assign match_chain[0] = '0;
+  assign match_chain[MATCH_BANKS+1] = '0;
 
-    assign match_read_data[j] = |bank_bit;
+  for (genvar b = 0; b < MATCH_BANKS; b++) begin : match_read_group
+    localparam int IN = b < MATCH_WEST ? b : b + 2;
+    localparam int OUT = b + 1;
+
+    mau_read_group gather (
+      .data               (cm_data[16*MATCH_COLUMN[b] +: 64]),
+      .word_enable        ({2{cm_read_bank[b]}} & read_word_select[1:0]),
+      .instruction_enable (1'b0),
+      .chain_in           (match_chain[IN]),
+      .chain_out          (match_chain[OUT])
+    );
   end
+
+  assign match_read_data = match_chain[MATCH_WEST] | match_chain[MATCH_WEST+1];
 
   // RS: resolution, mask, addresses, chain decision and lane reports
   logic                                rs_enable;
@@ -553,22 +563,27 @@ module mau_pipeline
 
   assign action_read_done = advance & ~logic_reset & op_valid & op_bubble & (op_target != TARGET_MATCH) & ~access_write;
 
-  for (genvar j = 0; j < 32; j++) begin : action_read_bit
-    logic [ACTION_BANKS-1:0][1:0] bank_bit;
-    logic [7:0]                   instruction_bit;
+  // Each group of four containers holds one action-data word and one instruction word.
+  localparam int ACTION_WEST = ACTION_BANKS / 2;
+  logic [ACTION_BANKS+1:0][31:0] action_chain;
 
-    for (genvar a = 0; a < ACTION_BANKS; a++) begin : bank
-      for (genvar w = 0; w < 2; w++) begin : word
-        assign bank_bit[a][w] = op_read_bank[a] & read_word_select[w] & op_data[64*a + 32*w + j];
-      end
-    end
+  assign action_chain[0] = '0;
+  assign action_chain[ACTION_BANKS+1] = '0;
 
-    for (genvar w = 0; w < 8; w++) begin : instruction_word
-      assign instruction_bit[w] = op_read_instruction & read_word_select[w] & op_data[16*(4*w + j/8) + j%8];
-    end
+  for (genvar a = 0; a < ACTION_BANKS; a++) begin : action_read_group
+    localparam int IN = a < ACTION_WEST ? a : a + 2;
+    localparam int OUT = a + 1;
 
-    assign action_read_data[j] = (|bank_bit) | (|instruction_bit);
+    mau_read_group #(.INSTRUCTION(1'b1)) gather (
+      .data               (op_data[64*a +: 64]),
+      .word_enable        ({2{op_read_bank[a]}} & read_word_select[1:0]),
+      .instruction_enable (op_read_instruction & read_word_select[a]),
+      .chain_in           (action_chain[IN]),
+      .chain_out          (action_chain[OUT])
+    );
   end
+
+  assign action_read_data = action_chain[ACTION_WEST] | action_chain[ACTION_WEST+1];
 
   // EX: alus and predicated write-back
   for (genvar c = 0; c < CONTAINERS; c++) begin : container
