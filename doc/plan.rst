@@ -367,7 +367,7 @@ Every pipeline copy of the header vector (the three input buffer entries, XB, th
 Routing
 ~~~~~~~
 
-The long buses run east-west, so the horizontal layers carry the load and the middle of the length is the tightest cut. About 3,600 nets cross it, below the macro row on M2, M4 and M6 and over it on M6 alone. The M6 straps stand at twice the M5 pitch, so that they take 7% of its tracks. Global routing plans every free track of M4 and M6, which carry long wires and no pin access, and derates M2, which holds the cells' pin access, and the vertical layers by 10%. Placement estimates congestion with the stock derating of 25%, so the cells are spread for the tighter figure.
+The long buses run east-west, so the horizontal layers carry the load and the middle of the length is the tightest cut. About 2,600 nets cross it (run a16), below the macro row on M2, M4 and M6 and over it on M6 alone. The M6 straps stand at twice the M5 pitch, so that they take 7% of its tracks. Global routing plans every free track of M6, which carries long wires and no pin access, and keeps a reserve of 30% on M2, which holds the cells' pin access, 20% on M3, and 10% on M4, M5 and M7. Those are where the detailed router met most of its violations, M4 where it passes the via stacks under the M5 straps. Every cell is padded by one site on each side in placement, which leaves the router room for pin access and halved the overflow of a trial global route (run a15).
 
 The key crossbar is built to keep that cut narrow. Each group of eight columns adds its own bytes to partial keys, and the partial keys run in two chains, from the west end and from the east end, to the XB key registers, so that only one set of partial keys (80 bits from the return register and 80 from the input head) crosses any point. Each group is a module that synthesis keeps (``keep_hierarchy``), because logic optimization of the flat netlist had merged the groups with the pass input and gathered the whole vector in one place. The operand crossbar and the register read-back are kept apart the same way. Each ALU ORs its operand from four groups of eight containers, and each group is a kept module (``mau_operand_group``), because optimization of the flat netlist had built multiplexer cells from containers up to the whole length apart, which gathered the operand logic of all ALUs in the middle of the band (run a15). A register read selects its 32-bit word where the word lies, in one kept module for each action-data group of four containers and for each exact-match bank (``mau_read_group``), and the word runs in two chains from the ends of the length to the read register, so that 64 nets at most cross any point. ``make report-crossings`` counts the nets across cut lines of a placed database, by span and by driving register.
 
