@@ -73,7 +73,8 @@
       "+test=reset_transfer",
       "+test=reset_start",
       "+test=port_reset_stall",
-      "+test=table_fill"
+      "+test=table_fill",
+      "+test=operand_crossbar"
     ],
     "timescale": "1ns/1ps"
   },

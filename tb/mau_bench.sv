@@ -2228,6 +2228,82 @@ package mau_bench;
       drain();
     endtask
 
+    // operand b from every container in every ALU
+    // The table owns no exact-match bank, so every vector misses and runs the miss code
+    // with the round's action-data row. In round k the field of ALU c names container
+    // (c + k) mod 32 under random upper bits and every slot copies the named container,
+    // so over the 32 rounds each ALU reads each container.
+    task test_operand_crossbar();
+      localparam int ROUNDS = 32;
+      bit [5:0]   code;
+      bit [7:0]   rows [ROUNDS];
+      bit         row_taken [256];
+      int         banks;
+      bit [255:0] word;
+
+      drain();
+      plan_single_table();
+      plan_match_banks[0] = '0;
+      plan_action_banks[0] = 32'h0000_00FF;
+      plan_hit_mask[0] = '0;
+      plan_miss_mask[0] = 32'hFFFF_FFFF;
+      code = 6'(1 + below(63));
+      plan_miss[0] = {16'h0, 8'h00, 2'b00, code};
+      apply_plan();
+
+      for (int c = 0; c < 32; c++)
+        word[8*c +: 8] = {4'd1, 1'b1, 3'(below(8))};
+      write_instruction(code, word);
+
+      // one action-data row per round
+      banks = (model_new.num_alus + 3) / 4;
+      foreach (row_taken[r])
+        row_taken[r] = 1'b0;
+      for (int k = 0; k < ROUNDS; k++) begin
+        do
+          rows[k] = 8'(below(256));
+        while (row_taken[rows[k]]);
+        row_taken[rows[k]] = 1'b1;
+        for (int b = 0; b < banks; b++) begin
+          bit [63:0] fields;
+          for (int f = 0; f < 4; f++)
+            fields[16*f +: 16] = {11'(random32()), 5'((4 * b + f + k) % 32)};
+          write_word(1'b1, b, rows[k], fields);
+        end
+      end
+
+      // a random vector and its complement
+      // The vector number overwrites the id container, so each round runs twice with the
+      // number in another container, and every container carries both values of each bit.
+      for (int k = 0; k < ROUNDS; k++) begin
+        write_register(16'h15, {16'h0, rows[k], 2'b00, code});
+        for (int copy = 0; copy < 2; copy++) begin
+          bit [511:0] vectors [$];
+          bit [511:0] base;
+          id_container = 31 - copy;
+          base = random_vector();
+          for (int i = 0; i < 2; i++) begin
+            bit [511:0] vector;
+            bit [511:0] expected;
+            vector_result_t result;
+            vector = i == 0 ? base : ~base;
+            vector[16*id_container +: 16] = 16'(next_id + i);
+            expected = vector;
+            for (int c = 0; c < model_new.num_alus; c++)
+              expected[16*c +: 16] = vector[16*((c + k) % 32) +: 16];
+            result = model_new.run_vector(vector);
+            if (result.data != expected)
+              error($sformatf("bench: model and fields disagree on a vector, container %0d",
+                              first_difference(result.data, expected)));
+            vectors.push_back(vector);
+          end
+          queued_vectors = vectors;
+          run_vectors(2, 100, 100);
+        end
+      end
+      drain();
+    endtask
+
 
     // the model follows the block's NUM_ALUS, which the bench may not override
     task read_alu_count();
@@ -2280,6 +2356,7 @@ package mau_bench;
         "reset_start": test_reset_start();
         "port_reset_stall": test_port_reset_stall();
         "table_fill": test_table_fill();
+        "operand_crossbar": test_operand_crossbar();
         default: error($sformatf("unknown test %s", test_name));
       endcase
 
