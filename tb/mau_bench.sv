@@ -2275,11 +2275,14 @@ package mau_bench;
       // a random vector and its complement
       // The vector number overwrites the id container, so each round runs twice with the
       // number in another container, and every container carries both values of each bit.
+      // The bench reads the id container to report and recover from a mismatch, so it is
+      // moved only when the pipeline is empty.
       for (int k = 0; k < ROUNDS; k++) begin
         write_register(16'h15, {16'h0, rows[k], 2'b00, code});
         for (int copy = 0; copy < 2; copy++) begin
           bit [511:0] vectors [$];
           bit [511:0] base;
+          drain();
           id_container = 31 - copy;
           base = random_vector();
           for (int i = 0; i < 2; i++) begin
