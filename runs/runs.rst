@@ -24,6 +24,8 @@ a13    78c0e8d     rebuilt  CTS       -547.0       -181.9      not taken  not ru
 a14    840f8e0     rebuilt  DRT       -286.8       -43.8       -1.6       0         252,186       14,489
 b3     6c8cced     rebuilt  GRT       -116.6       -2.25       +8.7       0         not routed    14,551
 a15    9b2e6a2     0ad5daa  GRT       +0.016 (CTS) 0.0         +5.3       4,017     not routed    not measured
+a16    fbea162     f9a295d  DRT       -5.9 (GRT)   -0.013      +15.0      0         71 (iter. 9)  not measured
+b5     fbea162     f9a295d  GRT       +0.065       0.0         +15.0      0         not routed    not measured
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
@@ -45,5 +47,6 @@ Records
 * a13: the SRAM clock gates beside their pins and the spine's rule, on run a11's placement, ``a13_sram_clock_gates.rst``
 * a14: the first detailed route of revision A, ``a14_first_detailed_route.rst``
 * b3: revision B of the rebuilt netlist through global routing, ``b3_revision_b_global_route.rst``
+* a16 and b5: the kept gather groups, revision A routed to convergence, revision B through global routing, ``a16_kept_gather_groups.rst``
 * a15: the routing demand in the middle of the band, placement trials, and a run stopped in global routing, ``a15_routing_demand.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.
