@@ -77,9 +77,11 @@ iteration violations   minutes
 7         102          3.4
 8         81           under 5
 9         71           under 5
+10        60           under 15
+11        60           under 15
 ========= ============ ===========
 
-At the time of this record the router was still running, in iteration 9 with 71 violations, and no routed database had been written yet. Finishing, the GDS, the final timing report and the whole sign-off run follow once the route stage ends.
+From iteration 12 the router works on the stubborn tiles alone. At the time of this record it was still in that iteration, with 60 violations left and 14 GB in use, and no routed database had been written yet. Finishing, the GDS, the final timing report and the whole sign-off run follow once the route stage ends.
 
 Revision B
 ----------

@@ -4,7 +4,7 @@ Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 fo
 
 ![Revision A after detailed routing (run a14)](runs/a14_route.png)
 
-The block is **not signed off**. The RTL was frozen at commit c06f844 (see the specification, section RTL freeze). Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). With them the nets across the middle fell by a quarter, global routing converges in two minutes, and the detailed router of run a16 went from 68,224 violations after iteration 0 to 71 after iteration 9 and was still running when this was written. The whole sign-off run of record is still run a14's, on the earlier netlist, whose route stopped after iteration 0 with 252,186 violations. Revision B of the new netlist is placed and globally routed (run b5). Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL was frozen at commit c06f844 (see the specification, section RTL freeze). Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). With them the nets across the middle fell by a quarter, global routing converges in two minutes, and the detailed router of run a16 went from 68,224 violations after iteration 0 to 60 after iteration 11 and was still running when this was written. The whole sign-off run of record is still run a14's, on the earlier netlist, whose route stopped after iteration 0 with 252,186 violations. Revision B of the new netlist is placed and globally routed (run b5). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -33,8 +33,8 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 
 ## Open items and known weaknesses
 
-* The sign-off figures below are run a14's, whose route stopped after iteration 0 with 252,186 violations: sign-off read 64,569 shorts and 142,140 rule markers in the routing, 13,351 DRC markers and 2,600 LVS shorts in the GDS. Run a16, on the netlist with kept gather groups, routed to 71 violations in ten iterations; its finished database and sign-off run are next. Holding each ALU's operand cells in its own column raised the global-route overflow fifteenfold (run a15), so the operand logic stays where the placer puts it.
-* The ECO stage that repairs timing on the routed layout is written but not yet part of the flow, since it has run only as far as the timing report of run a14's database.
+* The sign-off figures below are run a14's, whose route stopped after iteration 0 with 252,186 violations: sign-off read 64,569 shorts and 142,140 rule markers in the routing, 13,351 DRC markers and 2,600 LVS shorts in the GDS. Run a16, on the netlist with kept gather groups, routed to 60 violations in twelve iterations and was still working on its stubborn tiles; its finished database and sign-off run are next. Holding each ALU's operand cells in its own column raised the global-route overflow fifteenfold (run a15), so the operand logic stays where the placer puts it.
+* The flow has no ECO stage yet for timing, slew and skew on the routed layout. Run a16's final timing is not known, since its route has not finished.
 * Setup misses by 286.8 ps at SS on 963 endpoints after routing, through wires that the router detoured in that band (630 ps of slew on the worst path), and by 51.4 ps at global route, on paths from configuration registers (key selects and counter-lane settings) that run along the length. Hold misses by 0.9 ps at FF on two endpoints.
 * With placement parasitics the port registers lie within 16.9 ps of the mean arrival, and with the routed parasitics within 59.3 ps, against 30 ps in the specification and 50 ps in sign-off. The tree must be balanced on routed parasitics, once the route is clean.
 * The detailed router needs 48.4 GB at its peak, more than the machine's 48 GB, and ran with a swap file of 32 GB (run a14).
