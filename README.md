@@ -27,7 +27,7 @@ The block is **not signed off**. The RTL was frozen at commit c06f844 (see the s
 | static IR drop | 3% per rail | 2.80% VDD, 1.97% VSS (sign-off, at the workload's 180.9 mW) | a14, 840f8e0 |
 | routing layers | signals M1 to M7, power on M8 and M9 | no net above M7 (sign-off); global routing converges with zero overflow, 33.7% of the tracks used; the detailed router leaves 252,186 violations after iteration 0 | a14, 840f8e0 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, 01815bb |
-| mutants | 85% and 70% caught | 29 of 30 and 17 of 20 caught; four survivors that no output shows, listed below | sign-off, 01815bb |
+| mutants | 85% and 70% caught | 30 of 30 and 17 of 20 caught, one proved equivalent; three control survivors that no output shows, listed below | sign-off mutants run, 1c557c4 (not the whole run) |
 
 Slack figures before routing use placement parasitics. SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate.
 
@@ -40,7 +40,7 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 * The detailed router needs 48.4 GB at its peak, more than the machine's 48 GB, and ran with a swap file of 32 GB (run a14).
 * Revision B is placed and globally routed (run b3: zero overflow, -116.6 ps at global route), but not detail-routed, so the pin comparison of the final databases fails.
 * `make signoff` has run only on a built flow (36 minutes). From a clean checkout its flow stages add about 3 hours 12 minutes (run a14).
-* Four mutant survivors change nothing that an output shows within the specification: a read of exact-match bank 4 in slots that no table owns, a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum).
+* Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum). A fourth, a stuck bit in one operand gather group, is caught by the bench run `test=operand_crossbar`.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
 
