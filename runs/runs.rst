@@ -24,7 +24,7 @@ a13    78c0e8d     rebuilt  CTS       -547.0       -181.9      not taken  not ru
 a14    840f8e0     rebuilt  DRT       -286.8       -43.8       -1.6       0         252,186       14,489
 b3     6c8cced     rebuilt  GRT       -116.6       -2.25       +8.7       0         not routed    14,551
 a15    9b2e6a2     0ad5daa  GRT       +0.016 (CTS) 0.0         +5.3       4,017     not routed    not measured
-a16    fbea162     f9a295d  DRT       -5.9 (GRT)   -0.013      +15.0      0         71 (iter. 9)  not measured
+a16    fbea162     f9a295d  DRT       -5.9 (GRT)   -0.013      +15.0      0         60 (iter. 11) not measured
 b5     fbea162     f9a295d  GRT       +0.065       0.0         +15.0      0         not routed    not measured
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
