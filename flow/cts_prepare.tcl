@@ -93,10 +93,14 @@ foreach half {0 1} {
   }
 }
 
-# The spine's upper nets take a double-width rule. The global router keeps only nets with a
-# rule to the clock layers, and without one it ran 144 um of the centre net on M2 and M3,
-# with 106 ps of wire delay and 314 ps of slew.
-create_ndr -name clock_spine -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# The spine's upper nets take a rule of their own on M4 to M7. The global router keeps only
+# nets with a rule to the clock layers, and without one it ran 144 um of the centre net on M2
+# and M3, with 106 ps of wire delay and 314 ps of slew. The rule doubles the spacing and keeps
+# the layers' own widths. At double width the spine's nets held 58 of the detailed router's
+# violations after iteration 5 of run a16 and still 30 of 60 after iteration 10, all 24
+# rect-only violations among them (M4 and M5, where a wide wire meets a via); iteration 11
+# cleared none. The tree is sized for M5 at its own width (set_wire_rc above).
+create_ndr -name clock_spine -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net {clock_spine_root_net clock_spine_trunk_net clock_spine_center_net clock_spine_branch0_net clock_spine_branch1_net} {
   assign_ndr -ndr clock_spine -net $net
 }
@@ -181,4 +185,8 @@ foreach gate [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_nets " "]]
+# The tree's own nets take no rule. With the builder's default (double spacing on every
+# layer, M2 and M3 too) 445 nets carried a rule, and 21 of the 60 violations that the
+# detailed router of run a16 could not clear lay on them, most where the region roots meet
+# the cells' pins on M2 beside the spine.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $clock_nets " "]]
