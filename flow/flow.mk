@@ -4,6 +4,7 @@ FLOW_THREADS ?= 8
 # beside it, so that its memory peaks are its own.
 FLOW_ROUTE_THREADS ?= 14
 flow_threads_route = $(FLOW_ROUTE_THREADS)
+flow_threads_eco = $(FLOW_ROUTE_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 
 flow_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -34,9 +35,11 @@ flow_inputs_place := $(flow_root)/flow/layout.mk $(flow_root)/flow/place_repair.
 flow_inputs_cts := $(flow_root)/flow/layout.mk $(flow_root)/flow/cts_prepare.tcl $(flow_root)/flow/cts_repair.tcl \
 	$(flow_root)/flow/clock_tree.tcl
 flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow_root)/flow/route_layers.tcl
+flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $(flow_root)/flow/eco_extract.tcl \
+	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/route_layers.tcl $(flow_root)/constraints/mau.sdc
 flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
 
-flow_stages := synth floorplan place cts route finish
+flow_stages := synth floorplan place cts route eco finish
 
 .PHONY: $(flow_stages) flow-clean FORCE
 
@@ -88,7 +91,23 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 	LD_PRELOAD=$(flow_jemalloc) $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs)) do-route
 	touch $@
 
-$(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/route.done
+# The ECO stage repairs timing on the extracted routed layout and routes again what the
+# repairs changed and what the detailed router left, in three sessions: extraction
+# (flow/eco_extract.tcl), repairs (flow/eco.tcl) and routing (flow/eco_route.tcl). It reads
+# the route stage's filled database and writes the one that the finish stage reads, so that
+# it can run again on its own.
+flow_eco_sessions := eco_extract:5_4_eco_extract eco:5_4_eco eco_route:5_4_eco_route
+
+$(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
+	rm -f $(flow_results)/5_route.odb $(flow_results)/5_4_eco_*
+	for session in $(flow_eco_sessions); do \
+	  LD_PRELOAD=$(flow_jemalloc) $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs)) \
+	    RUN_SCRIPT=$(flow_root)/flow/$${session%%:*}.tcl RUN_LOG_NAME_STEM=$${session##*:} run || exit 1; \
+	done
+	test -f $(flow_results)/5_route.odb
+	touch $@
+
+$(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/eco.done
 	$(flow_orfs) do-finish
 	touch $@
 
