@@ -5,7 +5,7 @@
 #  2. finds every net whose cells were added, resized, moved or rewired, and every net under
 #     a marker that the detailed router left, and removes their wires.
 # The third session (flow/eco_route.tcl) routes those nets again, places fill, writes the
-# database that the finish stage reads and extracts it once more.
+# ECO database (5_4_eco.odb) and extracts it once more.
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_3_fillcell.odb
@@ -44,11 +44,9 @@ foreach net [$block getNets] {
 # Global routes for the resizer
 # On a routed layout the resizer estimates each net that it changes from its global route,
 # and the routed database holds only the guides, from which it stopped with RSZ-0074. The
-# layout is therefore routed globally again with the route stage's settings, and the nets
-# that keep their wires get their own guides back before the database is written. Every
-# other net keeps its extracted parasitics: the global-route estimate is made first and
-# overwritten by the extraction.
-set saved_guides [eco_save_guides]
+# layout is therefore routed globally again with the route stage's settings (the router
+# restores each routed net from its guides). Every other net keeps its extracted
+# parasitics: the global-route estimate is made first and overwritten by the extraction.
 source [file join $eco_flow route_layers.tcl]
 global_route
 global_route -start_incremental
@@ -58,6 +56,10 @@ eco_read_spef routed
 # Sign-off extracts the same layout again, so hold keeps a margin of 5 ps here rather than
 # the 15 ps that the earlier stages keep against estimated wires.
 set ::env(HOLD_SLACK_MARGIN) 5
+# No buffer is removed: with 14 buffers removed in run a17, the database written after the
+# repairs could not be read again (ORD-0054), where the same steps without removals on a
+# test block could.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -122,8 +124,10 @@ dict for {name net} $reroute {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-eco_restore_guides $saved_guides $reroute
+# The global router restores the routed nets from their guides, which hold more of each
+# edge than the wires do, and it found the 1,521 nets of run a17's ECO congested among them
+# (GRT-0116). The detailed router works on the real wires, so congestion is allowed here.
+global_route -end_incremental -allow_congestion
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl): in this one it
 # takes the global router's routes for every net, not the routed nets' guides, and finds

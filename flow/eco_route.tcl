@@ -1,6 +1,6 @@
 # ECO stage on the routed layout, third session: routing
 # Routes again the nets whose wires the second session (flow/eco.tcl) removed, places fill,
-# writes the database that the finish stage reads, and extracts it for the closing summary.
+# writes 5_4_eco.odb, and extracts it for the closing summary.
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_4_eco_repaired.odb
@@ -26,6 +26,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 eco_extract repaired
 eco_summary "after the ECO"

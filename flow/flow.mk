@@ -94,20 +94,22 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 # The ECO stage repairs timing on the extracted routed layout and routes again what the
 # repairs changed and what the detailed router left, in three sessions: extraction
 # (flow/eco_extract.tcl), repairs (flow/eco.tcl) and routing (flow/eco_route.tcl). It reads
-# the route stage's filled database and writes the one that the finish stage reads, so that
-# it can run again on its own.
+# the route stage's filled database and writes 5_4_eco.odb.
+# The stage is not yet part of the chain to GDS: in run a17 the database that the repair
+# session wrote could not be read by the routing session (ORD-0054), so the finish stage
+# reads the route stage's database.
 flow_eco_sessions := eco_extract:5_4_eco_extract eco:5_4_eco eco_route:5_4_eco_route
 
 $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
-	rm -f $(flow_results)/5_route.odb $(flow_results)/5_4_eco_*
+	rm -f $(flow_results)/5_4_eco*
 	for session in $(flow_eco_sessions); do \
 	  LD_PRELOAD=$(flow_jemalloc) $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs)) \
 	    RUN_SCRIPT=$(flow_root)/flow/$${session%%:*}.tcl RUN_LOG_NAME_STEM=$${session##*:} run || exit 1; \
 	done
-	test -f $(flow_results)/5_route.odb
+	test -f $(flow_results)/5_4_eco.odb
 	touch $@
 
-$(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/eco.done
+$(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/route.done
 	$(flow_orfs) do-finish
 	touch $@
 

@@ -2,30 +2,30 @@
 
 Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, and revision B, which is 5% shorter.
 
-![Revision A after detailed routing (run a14)](runs/a14_route.png)
+![Revision A after detailed routing (run a17)](runs/a17_route.png)
 
-The block is **not signed off**. The RTL was frozen at commit c06f844 (see the specification, section RTL freeze). Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). With them the nets across the middle fell by a quarter, global routing converges in two minutes, and the detailed router of run a16 went from 68,224 violations after iteration 0 to 60 after iteration 11 and was still running when this was written. The whole sign-off run of record is still run a14's, on the earlier netlist, whose route stopped after iteration 0 with 252,186 violations. Revision B of the new netlist is placed and globally routed (run b5). Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. The RTL was frozen at commit c06f844 (see the specification, section RTL freeze). Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). The sign-off run of record is run a17 (scripts of commit dd28beb): with the clock tree's non-default rules changed, revision A routes to zero violations in 56 minutes, and the whole sign-off run passes routing, DRC and LVS, equivalence, power and IR drop; setup at SS (-144.2 ps), one clock pin's slew and 302 pins' slew at SS stay open, as does the rp_clk port registers' skew in the project's own check. Revision B of the same netlist also routes clean (run b6). The flow's ECO stage for timing on the routed layout is written but does not yet run through on the full design. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | -286.8 ps at SS after detailed routing, on 963 endpoints (sign-off); -51.4 ps at global route; -5.7 ps after the tree with placement parasitics | a14, 840f8e0 |
-| hold | met at FF and SS with 10 ps uncertainty | -0.9 ps at FF on 2 endpoints after detailed routing (sign-off) | a14, 840f8e0 |
-| port-register skew | within 30 ps of the mean arrival at every corner | 57.6, 58.2 and 57.5 ps at SS, TT and FF with routed parasitics (`make check-skew`); 16.9, 14.9 and 15.4 ps with placement parasitics | a14, 840f8e0 |
-| register port `rp_clk` | 10 ns, asynchronous | met after detailed routing (sign-off) | a14, 840f8e0 |
+| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | -144.2 ps at SS after detailed routing, on 375 of 24,245 endpoints, TNS -13.1 ns (sign-off); +116.5 ps at TT; -1.9 ps at global route | a17, dd28beb |
+| hold | met at FF and SS with 10 ps uncertainty | +2.2 ps at FF after detailed routing (sign-off) | a17, dd28beb |
+| port-register skew | within 30 ps of the mean arrival at every corner | `clk`: 21.1, 23.4 and 25.7 ps at SS, TT and FF; `rp_clk`: 36.2, 30.7 and 27.4 ps, with routed parasitics (`make check-skew`) | a17, dd28beb |
+| register port `rp_clk` | 10 ns, asynchronous | met after detailed routing (sign-off) | a17, dd28beb |
 | latency, one pass | at most 10 cycles | 9 cycles | bench `test=workload`, c06f844 |
 | latency, two passes | at most 17 cycles | 17 cycles | bench `test=workload`, c06f844 |
 | throughput, no chaining | 999 vectors per 1000 cycles or more | 1000 | bench `test=workload`, c06f844 |
 | throughput, every vector chains | 499 vectors per 1000 cycles or more | 500 | bench `test=workload`, c06f844 |
-| cells | about 50,000 (planned size 100,000 in sign-off) | 86,087 after synthesis with the kept key groups; 112,503 after the tree, with taps and 670 hold buffers | a14, 840f8e0 |
-| utilization, revision A | 42% starting | 44.7% at floorplan, cells, taps and macros over the core (`make check-utilization`) | a14, 840f8e0 |
-| utilization, revision B | about 47% | 47.1% at floorplan by the same reading, 27.8% of the area outside the macros | b3, 6c8cced |
-| revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged and 62 east pins in order on the clock-tree databases; no final database of revision B yet | b3, 6c8cced |
-| SLVT share | at most 32% of cells | 10.0% in the final database | a14, 840f8e0 |
-| scan | full scan, 16 chains, chain 15 on `rp_clk` | 11,364 scan flops; shift simulation passes through all 16 chains of the final netlist | a14, 840f8e0 |
-| static IR drop | 3% per rail | 2.80% VDD, 1.97% VSS (sign-off, at the workload's 180.9 mW) | a14, 840f8e0 |
-| routing layers | signals M1 to M7, power on M8 and M9 | no net above M7 (sign-off); global routing converges with zero overflow, 33.7% of the tracks used; the detailed router leaves 252,186 violations after iteration 0 | a14, 840f8e0 |
+| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis; 110,629 in the final database, with taps, 5,556 hold buffers from the tree stage and 720 from global routing | a17, dd28beb |
+| utilization, revision A | 42% starting | 44.2% at floorplan, cells, taps and macros over the core (`make check-utilization`) | a17, dd28beb |
+| utilization, revision B | about 47% | 46.5% at floorplan by the same reading | b5, fbea162 |
+| revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged and 62 east pins in order, on the final databases (`make check-pins`) | a17 and b6, dd28beb |
+| SLVT share | at most 32% of cells | 14.6% in the final database | a17, dd28beb |
+| scan | full scan, 16 chains, chain 15 on `rp_clk` | shift simulation passes 64 bits through all 16 chains of the final netlist, longest 737 flops | a17, dd28beb |
+| static IR drop | 3% per rail | 2.80% VDD, 1.96% VSS (sign-off, at the workload's 169.2 mW) | a17, dd28beb |
+| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow at global route (29.5% of the tracks), zero violations after detailed routing iteration 9; sign-off's routing, DRC and LVS items pass | a17, dd28beb |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off, 01815bb |
 | mutants | 85% and 70% caught | 30 of 30 and 17 of 20 caught, one proved equivalent; three control survivors that no output shows, listed below | sign-off mutants run, 1c557c4 (not the whole run) |
 
@@ -33,13 +33,12 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 
 ## Open items and known weaknesses
 
-* The sign-off figures below are run a14's, whose route stopped after iteration 0 with 252,186 violations: sign-off read 64,569 shorts and 142,140 rule markers in the routing, 13,351 DRC markers and 2,600 LVS shorts in the GDS. Run a16, on the netlist with kept gather groups, routed to 60 violations in twelve iterations and was still working on its stubborn tiles; its finished database and sign-off run are next. Holding each ALU's operand cells in its own column raised the global-route overflow fifteenfold (run a15), so the operand logic stays where the placer puts it.
-* The flow has no ECO stage yet for timing, slew and skew on the routed layout. Run a16's final timing is not known, since its route has not finished.
-* Setup misses by 286.8 ps at SS on 963 endpoints after routing, through wires that the router detoured in that band (630 ps of slew on the worst path), and by 51.4 ps at global route, on paths from configuration registers (key selects and counter-lane settings) that run along the length. Hold misses by 0.9 ps at FF on two endpoints.
-* With placement parasitics the port registers lie within 16.9 ps of the mean arrival, and with the routed parasitics within 59.3 ps, against 30 ps in the specification and 50 ps in sign-off. The tree must be balanced on routed parasitics, once the route is clean.
-* The detailed router needs 48.4 GB at its peak, more than the machine's 48 GB, and ran with a swap file of 32 GB (run a14).
-* Revision B is placed and globally routed (run b3: zero overflow, -116.6 ps at global route), but not detail-routed, so the pin comparison of the final databases fails.
-* `make signoff` has run only on a built flow (36 minutes). From a clean checkout its flow stages add about 3 hours 12 minutes (run a14).
+* Setup misses by 144.2 ps at SS on 375 endpoints after routing (run a17), while global routing read -1.9 ps. The worst paths run from the counter-lane configuration registers to `pipeline.lane0.bytes`: the launching register is clocked 116 ps after the capturing one, and long nets add 124 and 166 ps stages. TT meets setup by 116.5 ps.
+* 302 pins exceed the slew limit at SS (worst 0.470 ns against 0.32), and one clock pin has 66.4 ps of slew at TT against 60. No repair has yet seen the routed parasitics.
+* The flow's ECO stage (extraction, repairs on routed parasitics, detailed routing of the changed nets) is not in the chain to GDS. On the full design the database written by its repair session could not be read back in three runs with 14 threads (ORD-0054; with 4 threads it could), and its routing session stopped with DRT-1231 on a pin of a net it had not touched. It runs through on a small test block.
+* The port registers of `rp_clk` lie up to 36.2 ps from their mean arrival at SS, against 30 ps; those of `clk` are within 25.7 ps at every corner.
+* Revision B (run b6) routes clean; its sign-off run reads -190.5 ps setup at SS and -1.8 ps hold at FF on 6 endpoints, and one gate-level run, `test=reset_start` on the final netlist, fails on an unexpected counter report in cycle 3. The sign-off equivalence of that netlist with the RTL passes, so the cause may lie in the zero-delay simulation of the clock tree; it is not found.
+* `make signoff` takes 35 minutes on a built flow (run a17). From a clean checkout its flow stages add about 2 hours: 30 minutes to placement (run a16) and 80 for the clock tree, routing and finish (run a17).
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum). A fourth, a stuck bit in one operand gather group, is caught by the bench run `test=operand_crossbar`.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
