@@ -92,3 +92,18 @@ Revision B (run b6)
 -------------------
 
 Run b6 took revision B of the same netlist from its placement through the new clock tree (14.5 minutes: 810 delay buffers, 162 hold buffers, RSZ-0064), global routing (zero overflow, -36.6 ps at SS in the stage's report, 284 hold buffers) and detailed routing: zero violations after iteration 9, 47 minutes for the route stage, peak 21.7 GB. Finish and GDS followed.
+
+Its sign-off run (``make signoff-run-B``, on ``build/signoff/mau_b.toml``, which ``make`` writes from revision A's configuration with B's layout files) took 22 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mau_b (not signed off): 25 passed; failed: gatesim, slack, electrical, record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+* slack: -190.5 ps at SS in func on 283 endpoints (TNS -10.4 ns), worst from ``pipeline.op_data[452]`` to ``pipeline.access_rdata[4]``; hold -1.8 ps at FF on 6 endpoints, worst at the scan input of ``input_buffer.gen_entry[1].data[287]``.
+* electrical: 347 pins over the slew limit at SS (57 at TT, 59 at FF), worst ``place21968/A`` at 0.471 ns.
+* gatesim: ``test=reset_start`` from seed1 on the final netlist reports an unexpected counter report of lane 1 in cycle 3, and the other 23 runs pass. Revision A's final netlist passes the same run, and the rtl check finds B's netlist equal to the RTL with scan_en = 0 (192 of 35,815 compare points by random simulation). The cause is not found; the run stays in as a listed miss.
+* record: runs/signoff.csv had no rows for revision B. The run was made again with ``--record``, which ``make signoff-run-B`` now passes as well.
+
+Routing, DRC, LVS, clocks, power and IR drop pass for revision B. ``make check-pins`` on the two final databases finds the 514 north, 514 south and 120 west pins unchanged and the 62 east pins in order.
+

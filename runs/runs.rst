@@ -27,7 +27,7 @@ a15    9b2e6a2     0ad5daa  GRT       +0.016 (CTS) 0.0         +5.3       4,017 
 a16    fbea162     f9a295d  DRT       -5.9 (GRT)   -0.013      +15.0      0         60 (iter. 11) not measured
 b5     fbea162     f9a295d  GRT       +0.065       0.0         +15.0      0         not routed    not measured
 a17    dd28beb     f9a295d  sign-off  -144.2       -13.1       +2.2       0         0 (iter. 9)   13,745
-b6     dd28beb     f9a295d  DRT       -36.6 (GRT)  -0.054      +15.0      0         0 (iter. 9)   not measured
+b6     dd28beb     f9a295d  sign-off  -190.5       -10.4       -1.8       0         0 (iter. 9)   13,707      
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
