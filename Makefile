@@ -51,10 +51,10 @@ $(flow_results)/6_final.gds: $(flow_stamps)/finish.done
 	$(flow_orfs) do-gds
 
 # sign-off
-# Revision B joins SIGNOFF_REVISIONS once its flow runs through routing, with its own
-# configuration. A failed flow stops the run, so that no check judges an older database.
-# Every later step runs, and the target fails if any of them fails.
-SIGNOFF_REVISIONS ?= A
+# Both revisions run, each with its own configuration. A failed flow stops the run, so
+# that no check judges an older database. Every later step runs, and the target fails if
+# any of them fails.
+SIGNOFF_REVISIONS ?= A B
 SIGNOFF_WORK := build/signoff/checks
 signoff_config_A := $(SIGNOFF_CONFIG)
 signoff_config_B := build/signoff/mau_b.toml

@@ -95,17 +95,17 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 # repairs changed and what the detailed router left, in three sessions: extraction
 # (flow/eco_extract.tcl), repairs (flow/eco.tcl) and routing (flow/eco_route.tcl). It reads
 # the route stage's filled database and writes 5_4_eco.odb.
-# The stage is not yet part of the chain to GDS: in run a17 the database that the repair
-# session wrote could not be read by the routing session (ORD-0054), so the finish stage
-# reads the route stage's database.
-flow_eco_sessions := eco_extract:5_4_eco_extract eco:5_4_eco eco_route:5_4_eco_route
+# The stage is not yet part of the chain to GDS, so the finish stage reads the route
+# stage's database.
+# Only the routing session runs with jemalloc: the repair session's database, written under
+# it, could not be read back in three runs of run a17 (ORD-0054), and without it it could.
+flow_eco_orfs = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs))
 
 $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
 	rm -f $(flow_results)/5_4_eco*
-	for session in $(flow_eco_sessions); do \
-	  LD_PRELOAD=$(flow_jemalloc) $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs)) \
-	    RUN_SCRIPT=$(flow_root)/flow/$${session%%:*}.tcl RUN_LOG_NAME_STEM=$${session##*:} run || exit 1; \
-	done
+	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	LD_PRELOAD=$(flow_jemalloc) $(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	test -f $(flow_results)/5_4_eco.odb
 	touch $@
 

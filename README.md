@@ -38,7 +38,7 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 * The flow's ECO stage (extraction, repairs on routed parasitics, detailed routing of the changed nets) is not in the chain to GDS. On the full design the database written by its repair session could not be read back in three runs with 14 threads (ORD-0054; with 4 threads it could), and its routing session stopped with DRT-1231 on a pin of a net it had not touched. It runs through on a small test block.
 * The port registers of `rp_clk` lie up to 36.2 ps from their mean arrival at SS, against 30 ps; those of `clk` are within 25.7 ps at every corner.
 * Revision B (run b6) routes clean; its sign-off run reads -190.5 ps setup at SS and -1.8 ps hold at FF on 6 endpoints, and one gate-level run, `test=reset_start` on the final netlist, fails on an unexpected counter report in cycle 3. The sign-off equivalence of that netlist with the RTL passes, so the cause may lie in the zero-delay simulation of the clock tree; it is not found.
-* `make signoff` takes 35 minutes on a built flow (run a17). From a clean checkout its flow stages add about 2 hours: 30 minutes to placement (run a16) and 80 for the clock tree, routing and finish (run a17).
+* `make signoff` took 35 minutes on revision A's built flow (run a17), before revision B joined it; B's sign-off run adds about 22 minutes (run b6). From a clean checkout the flow stages add about 2 hours a revision: 30 minutes to placement (run a16) and 80 for the clock tree, routing and finish (run a17).
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum). A fourth, a stuck bit in one operand gather group, is caught by the bench run `test=operand_crossbar`.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
@@ -86,7 +86,7 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make bench` | sign-off's lock, design and bench checks |
 | `make model` | the Murphi models (outside CI, about ten minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds` | the flow of revision A, each stage saving its database under `build/flow/A` |
-| `make signoff` | the flow from a clean checkout to GDS, the whole sign-off run with `--record`, and the project's own checks, with wall time and peak memory |
+| `make signoff` | for revisions A and B: the flow from a clean checkout to GDS, the whole sign-off run with `--record` (revision B's configuration is generated from revision A's), and the project's own checks, with wall time and peak memory |
 | `make views` | hand-off views: GDS, LEF, netlists, SPEF and a Liberty view for each corner, each written in its own session |
 | `make image` | the layout picture of a database |
 | `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad` | the project's own checks |
