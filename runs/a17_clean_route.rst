@@ -84,7 +84,7 @@ The flow's ECO stage (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_rou
 
 * The extraction session reads -144.2 ps setup and -4.5 ps hold, the same setup figure as sign-off.
 * The repair session resized or added 568 cells and marked 1,564 nets to route again. In three runs with 14 threads, the database that it wrote could not be read by the routing session (ORD-0054); with 4 threads the same session's database could be read, and so could a copy written again under jemalloc with 14 threads. The cause is not found.
-* The routing session on that readable database stopped in iteration 0 with DRT-1231 (no access point for ``pipeline.xb_data[68]$_DFF_P_/SE``, on a net that was not to be routed again).
+* The routing session on that readable database stopped in iteration 0 with DRT-1231 (no access point for ``pipeline.xb_data[68]$_DFF_P_/SE``, on a net that was not to be routed again). Run again without jemalloc, the repair session's database read back. The routing session now removes the wires of each such pin's net and routes again: its second attempt stopped on three other scan-enable pins (``pipeline.cm_action_owner[27]``, ``pipeline.ad_data[452]``, ``output_buffer.spare_data[460]``) and its third, at 60% of iteration 0, on ``pipeline.rs_data[268]``. Every pin so far is a scan flop's SE pin.
 
 On a small test block the three sessions ran through: repairs, detailed routing to zero violations, and the closing summary.
 

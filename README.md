@@ -35,7 +35,7 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 
 * Setup misses by 144.2 ps at SS on 375 endpoints after routing (run a17), while global routing read -1.9 ps. The worst paths run from the counter-lane configuration registers to `pipeline.lane0.bytes`: the launching register is clocked 116 ps after the capturing one, and long nets add 124 and 166 ps stages. TT meets setup by 116.5 ps.
 * 302 pins exceed the slew limit at SS (worst 0.470 ns against 0.32), and one clock pin has 66.4 ps of slew at TT against 60. No repair has yet seen the routed parasitics.
-* The flow's ECO stage (extraction, repairs on routed parasitics, detailed routing of the changed nets) is not in the chain to GDS. On the full design the database written by its repair session could not be read back in three runs with 14 threads (ORD-0054; with 4 threads it could), and its routing session stopped with DRT-1231 on a pin of a net it had not touched. It runs through on a small test block.
+* The flow's ECO stage (extraction, repairs on routed parasitics, detailed routing of the changed nets) is not in the chain to GDS. On the full design the database written by its repair session under jemalloc could not be read back (ORD-0054, three runs); without jemalloc it can. Its routing session stops with DRT-1231, a scan-enable pin without an access point on a net that it had not touched; removing that net's wires and routing again met the same fault on other scan-enable pins in each of three attempts (run a17). It runs through on a small test block.
 * The port registers of `rp_clk` lie up to 36.2 ps from their mean arrival at SS, against 30 ps; those of `clk` are within 25.7 ps at every corner.
 * Revision B (run b6) routes clean; its sign-off run reads -190.5 ps setup at SS and -1.8 ps hold at FF on 6 endpoints, and one gate-level run, `test=reset_start` on the final netlist, fails on an unexpected counter report in cycle 3. The sign-off equivalence of that netlist with the RTL passes, so the cause may lie in the zero-delay simulation of the clock tree; it is not found. `make check-skew` puts B's port registers of clk up to 32.7 ps and of rp_clk up to 33.1 ps from their mean at SS, against 30.
 * `make signoff` took 35 minutes on revision A's built flow (run a17), before revision B joined it; B's sign-off run adds about 22 minutes (run b6). From a clean checkout the flow stages add about 2 hours a revision: 30 minutes to placement (run a16) and 80 for the clock tree, routing and finish (run a17).
