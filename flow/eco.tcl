@@ -56,10 +56,6 @@ eco_read_spef routed
 # Sign-off extracts the same layout again, so hold keeps a margin of 5 ps here rather than
 # the 15 ps that the earlier stages keep against estimated wires.
 set ::env(HOLD_SLACK_MARGIN) 5
-# No buffer is removed: with 14 buffers removed in run a17, the database written after the
-# repairs could not be read again (ORD-0054), where the same steps without removals on a
-# test block could.
-set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -129,9 +125,8 @@ dict for {name net} $reroute {
 # (GRT-0116). The detailed router works on the real wires, so congestion is allowed here.
 global_route -end_incremental -allow_congestion
 
-# The detailed router runs in a session of its own (flow/eco_route.tcl): in this one it
-# takes the global router's routes for every net, not the routed nets' guides, and finds
-# their wires outside them ('pin not visited').
+# The detailed router runs in a session of its own (flow/eco_route.tcl), from the database
+# written here, so that routing can be repeated without the repairs.
 set stream [open $::env(RESULTS_DIR)/5_4_eco_reroute.txt w]
 puts $stream [join [dict keys $reroute] "\n"]
 close $stream

@@ -37,7 +37,7 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 * 302 pins exceed the slew limit at SS (worst 0.470 ns against 0.32), and one clock pin has 66.4 ps of slew at TT against 60. No repair has yet seen the routed parasitics.
 * The flow's ECO stage (extraction, repairs on routed parasitics, detailed routing of the changed nets) is not in the chain to GDS. On the full design the database written by its repair session under jemalloc could not be read back (ORD-0054, three runs); without jemalloc it can. Its routing session stops with DRT-1231, a scan-enable pin without an access point on a net that it had not touched; removing that net's wires and routing again met the same fault on other scan-enable pins in each of three attempts (run a17). It runs through on a small test block.
 * The port registers of `rp_clk` lie up to 36.2 ps from their mean arrival at SS, against 30 ps; those of `clk` are within 25.7 ps at every corner.
-* Revision B (run b6) routes clean; its sign-off run reads -190.5 ps setup at SS and -1.8 ps hold at FF on 6 endpoints, and one gate-level run, `test=reset_start` on the final netlist, fails on an unexpected counter report in cycle 3. The sign-off equivalence of that netlist with the RTL passes, so the cause may lie in the zero-delay simulation of the clock tree; it is not found. `make check-skew` puts B's port registers of clk up to 32.7 ps and of rp_clk up to 33.1 ps from their mean at SS, against 30.
+* Revision B (run b6) routes clean; its sign-off run reads -190.5 ps setup at SS and -1.8 ps hold at FF on 6 endpoints, and one gate-level run, `test=reset_start` on the final netlist, fails on an unexpected counter report in cycle 3. The sign-off equivalence of that netlist with the RTL passes, so the cause may lie in the zero-delay simulation of the clock tree; it is not found. Its run does not yet read the rows of `signoff/pending`, so it reports these as failed rather than open. `make check-skew` puts B's port registers of clk up to 32.7 ps and of rp_clk up to 33.1 ps from their mean at SS, against 30.
 * `make signoff` took 35 minutes on revision A's built flow (run a17), before revision B joined it; B's sign-off run adds about 22 minutes (run b6). From a clean checkout the flow stages add about 2 hours a revision: 30 minutes to placement (run a16) and 80 for the clock tree, routing and finish (run a17).
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum). A fourth, a stuck bit in one operand gather group, is caught by the bench run `test=operand_crossbar`.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
