@@ -18,22 +18,22 @@ mau,setup_slack_ns,-0.144196
 mau,synth_cells,83341
 mau,timed_endpoints,49740
 mau,wire_length_um,1.48293e+06
-mau_b,bench_chained_latency_cycles,17
-mau_b,bench_chained_vectors_per_kcycle,500
-mau_b,bench_latency_cycles,9
-mau_b,bench_traffic_end_ns,30187.5
-mau_b,bench_traffic_start_ns,26088.5
-mau_b,bench_vectors_per_kcycle,1000
-mau_b,cell_area_um2,13706.9
-mau_b,core_area_um2,58362.1
-mau_b,die_area_um2,59754.2
-mau_b,excepted_endpoints,348
-mau_b,exceptions,10
-mau_b,hold_slack_ns,-0.001771
-mau_b,max_delays_ns,1
-mau_b,period_ns,1
-mau_b,power_mw,169.16
-mau_b,setup_slack_ns,-0.190465
-mau_b,synth_cells,83341
-mau_b,timed_endpoints,49746
-mau_b,wire_length_um,1.4339e+06
+mau-B,bench_chained_latency_cycles,17
+mau-B,bench_chained_vectors_per_kcycle,500
+mau-B,bench_latency_cycles,9
+mau-B,bench_traffic_end_ns,30187.5
+mau-B,bench_traffic_start_ns,26088.5
+mau-B,bench_vectors_per_kcycle,1000
+mau-B,cell_area_um2,13706.9
+mau-B,core_area_um2,58362.1
+mau-B,die_area_um2,59754.2
+mau-B,excepted_endpoints,348
+mau-B,exceptions,10
+mau-B,hold_slack_ns,-0.001771
+mau-B,max_delays_ns,1
+mau-B,period_ns,1
+mau-B,power_mw,169.16
+mau-B,setup_slack_ns,-0.190465
+mau-B,synth_cells,83341
+mau-B,timed_endpoints,49746
+mau-B,wire_length_um,1.4339e+06
