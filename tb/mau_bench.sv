@@ -782,7 +782,12 @@ package mau_bench;
           bus.rp_rst_n = 1'b1;
         end
         begin
-          wait_cycles(3);
+          // Outputs are judged from the sixth rising edge after the fall of the reset:
+          // the logic reset acts four or five edges after the fall (Strawberry-MAU
+          // interface specification, section Resets), and until then the registers
+          // hold their start values. Judging from the third cycle failed a gate-level run from
+          // random start values whose lane-1 report was still set in cycle 3.
+          repeat (6) @(posedge bus.clk);
           checking = 1'b1;
         end
       join
