@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # latency trim
 # The tree builder balances the trees below each tap and each clock gate apart, so gates

@@ -80,6 +80,7 @@ foreach inst $locked {
 # wires and is routed again.
 set reroute $marker_nets
 set changed_cells 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} continue
@@ -87,6 +88,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed_cells
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -94,6 +96,53 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Neighbours of the changed cells
+# Routing only the nets of the changed cells stopped in each of three attempts on run a17
+# with DRT-1231 (a pin without an access point) on the scan-enable pin of an untouched
+# flop, each time another one, beside a cell that the repairs had added or moved. The
+# nets of every cell within two sites of a changed cell, in its row and the rows above and
+# below, therefore lose their wires too.
+set site_width [ord::microns_to_dbu 0.054]
+set row_height [ord::microns_to_dbu 0.27]
+set bin_width [ord::microns_to_dbu 2.0]
+array set cells_in_bin {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    lappend cells_in_bin($row,$bin) $inst
+  }
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - 2 * $site_width}]
+  set x1 [expr {[$box xMax] + 2 * $site_width}]
+  set row [expr {[$box yMin] / $row_height}]
+  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+    for {set bin [expr {$x0 / $bin_width}]} {$bin <= $x1 / $bin_width} {incr bin} {
+      if {![info exists cells_in_bin($r,$bin)]} continue
+      foreach other $cells_in_bin($r,$bin) {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set neighbour_nets 0
+dict for {name other} $neighbours {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $reroute [$net getName]]} {
+      dict set reroute [$net getName] $net
+      incr neighbour_nets
+    }
+  }
+}
+puts "eco: [dict size $neighbours] cells beside changed cells, $neighbour_nets more nets on them"
 set rewired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

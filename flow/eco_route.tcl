@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 # The detailed router can stop in its first iteration with DRT-1231, a pin without an
 # access point, on a net that was not to be routed again (run a17: the scan-enable pin of
 # pipeline.xb_data[68], beside new cells). The wires of each such pin's net are then removed
-# as well, and the router runs again, three times at most.
+# as well, and the router runs again, five times at most.
 proc eco_detailed_route {route_args} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
     set output $::env(RESULTS_DIR)/5_4_eco_route_$attempt.txt
     if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
       return
@@ -35,7 +35,7 @@ proc eco_detailed_route {route_args} {
       puts "eco: attempt $attempt: $pin has no access point; [$net getName] is routed again"
     }
   }
-  error "eco: detailed routing stopped with DRT-1231 in three attempts"
+  error "eco: detailed routing stopped with DRT-1231 in five attempts"
 }
 
 set stream [open $::env(RESULTS_DIR)/5_4_eco_reroute.txt]

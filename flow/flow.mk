@@ -33,10 +33,13 @@ flow_inputs_floorplan := $(flow_root)/flow/layout.mk $(flow_root)/flow/floorplan
 flow_inputs_place := $(flow_root)/flow/layout.mk $(flow_root)/flow/place_repair.tcl \
 	$(flow_root)/flow/vector_columns.tcl $(flow_root)/flow/vector_release.tcl
 flow_inputs_cts := $(flow_root)/flow/layout.mk $(flow_root)/flow/cts_prepare.tcl $(flow_root)/flow/cts_repair.tcl \
+	$(flow_root)/flow/parasitics.tcl \
 	$(flow_root)/flow/clock_tree.tcl
-flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow_root)/flow/route_layers.tcl
+flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow_root)/flow/route_layers.tcl \
+	$(flow_root)/flow/parasitics.tcl
 flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $(flow_root)/flow/eco_extract.tcl \
-	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/route_layers.tcl $(flow_root)/constraints/mau.sdc
+	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/route_layers.tcl $(flow_root)/flow/parasitics.tcl \
+	$(flow_root)/constraints/mau.sdc
 flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
 
 flow_stages := synth floorplan place cts route eco finish
@@ -94,9 +97,8 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 # The ECO stage repairs timing on the extracted routed layout and routes again what the
 # repairs changed and what the detailed router left, in three sessions: extraction
 # (flow/eco_extract.tcl), repairs (flow/eco.tcl) and routing (flow/eco_route.tcl). It reads
-# the route stage's filled database and writes 5_4_eco.odb.
-# The stage is not yet part of the chain to GDS, so the finish stage reads the route
-# stage's database.
+# the route stage's filled database (5_3_fillcell.odb) and writes 5_4_eco.odb, which then
+# replaces 5_route.odb, the database that the finish stage reads.
 # Only the routing session runs with jemalloc: the repair session's database, written under
 # it, could not be read back in three runs of run a17 (ORD-0054), and without it it could.
 flow_eco_orfs = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs))
@@ -107,9 +109,10 @@ $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	LD_PRELOAD=$(flow_jemalloc) $(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	test -f $(flow_results)/5_4_eco.odb
+	cp $(flow_results)/5_4_eco.odb $(flow_results)/5_route.odb
 	touch $@
 
-$(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/route.done
+$(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/eco.done
 	$(flow_orfs) do-finish
 	touch $@
 

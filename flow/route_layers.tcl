@@ -12,3 +12,10 @@ set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -signal M2-M7
 set_routing_layers -clock M4-M7
+
+# wire parasitics and setup margin for the global route stage's repairs
+# The signal layers take the corrected values of flow/parasitics.tcl, and setup is
+# repaired to 20 ps, since the detailed router's detours and the extracted coupling still
+# come on top of the global routes.
+source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
+set ::env(SETUP_SLACK_MARGIN) 20
