@@ -19,3 +19,17 @@ set_routing_layers -clock M4-M7
 # come on top of the global routes.
 source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
 set ::env(SETUP_SLACK_MARGIN) 20
+
+# legalization range
+# The stage's repair_design puts long-wire buffers along each net's route, and where a net
+# crosses an SRAM one can land deep inside the macro. Legalization searches 500 sites and
+# 100 rows (27 um) by default, and in run a18 it found no site for one such buffer
+# (DPL-0036, wire37977) after the signal layers' capacitance had been raised. The SRAMs
+# measure up to 33 by 47 um and stand in a row, so the stage's legalization calls search
+# 100 um along the rows and 60 um across them.
+if {[info commands ::mau_detailed_placement] eq ""} {
+  rename ::detailed_placement ::mau_detailed_placement
+  proc ::detailed_placement {args} {
+    ::mau_detailed_placement -max_displacement {100 60} {*}$args
+  }
+}
