@@ -7,12 +7,17 @@ eco_load 5_4_eco_repaired.odb
 set block [ord::get_db_block]
 
 # The detailed router can stop in its first iteration with DRT-1231, a pin without an
-# access point, on a net that was not to be routed again (run a17: the scan-enable pin of
-# pipeline.xb_data[68], beside new cells). The wires of each such pin's net are then removed
-# as well, and the router runs again, five times at most.
+# access point, on a net that was not to be routed again. In run a17 the pins were the scan
+# inputs of untouched flops beside new cells, and removing each such net's wires met
+# another one in each of three attempts; in run a18, with the nets of every cell beside a
+# changed one routed again too, attempts 1 to 3 stopped on three more scan pins
+# (pipeline.cm_data[276] SE, a miss-mask register's SI, pipeline.rs_data[268] SE, which
+# run a17 had met too). After the first such stop, every signal and clock net therefore
+# loses its wires and the whole layout is routed again from its global routes, as a route
+# stage does. This fallback has not yet run on the full design.
 proc eco_detailed_route {route_args} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     set output $::env(RESULTS_DIR)/5_4_eco_route_$attempt.txt
     if {![catch {tee -file $output [list detailed_route {*}$route_args]} message]} {
       return
@@ -20,22 +25,22 @@ proc eco_detailed_route {route_args} {
     set stream [open $output]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
     close $stream
-    if {[llength $pins] == 0} {
-      error "eco: detailed routing stopped: $message"
+    if {[llength $pins] == 0 || $attempt == 2} {
+      error "eco: detailed routing stopped in attempt $attempt: $message"
     }
     foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: pin $pin of DRT-1231 is not in the database"
-      }
-      set net [$iterm getNet]
+      puts "eco: attempt $attempt: $pin has no access point"
+    }
+    set nets 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr nets
       }
-      puts "eco: attempt $attempt: $pin has no access point; [$net getName] is routed again"
     }
+    puts "eco: the wires of all $nets routed nets removed; the layout is routed again"
   }
-  error "eco: detailed routing stopped with DRT-1231 in five attempts"
 }
 
 set stream [open $::env(RESULTS_DIR)/5_4_eco_reroute.txt]
