@@ -27,13 +27,15 @@ a15    9b2e6a2     0ad5daa  GRT       +0.016 (CTS) 0.0         +5.3       4,017 
 a16    fbea162     f9a295d  DRT       -5.9 (GRT)   -0.013      +15.0      0         60 (iter. 11) not measured
 b5     fbea162     f9a295d  GRT       +0.065       0.0         +15.0      0         not routed    not measured
 a17    dd28beb     f9a295d  sign-off  -144.2       -13.1       +2.2       0         0 (iter. 9)   13,745
-b6     dd28beb     f9a295d  sign-off  -190.5       -10.4       -1.8       0         0 (iter. 9)   13,707      
+b6     dd28beb     f9a295d  sign-off  -190.5       -10.4       -1.8       0         0 (iter. 9)   13,707
+a18    f18a814     f9a295d  sign-off  -8.7         -0.015      -4.7       0         0 (iter. 8)   13,788
+b7     f18a814     f9a295d  sign-off  -19.0        -0.100      -3.5       0         0 (iter. 7)   13,750
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
 -------
 
-``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a17). The next whole run is compared with it.
+``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a18; revision B's rows, named mau-B, by its run b7). The next whole run is compared with it.
 
 * a1: first placement of the full design, ``a1_first_placement.rst``
 * a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
@@ -52,4 +54,5 @@ Records
 * a16 and b5: the kept gather groups, revision A routed to convergence, revision B through global routing, ``a16_kept_gather_groups.rst``
 * a15: the routing demand in the middle of the band, placement trials, and a run stopped in global routing, ``a15_routing_demand.rst``
 * a17 and b6: clock rules changed, both revisions routed clean, the first whole sign-off run on a clean route, and the ECO stage as tried, ``a17_clean_route.rst``
+* a18 and b7: estimated wires matched to extraction, both revisions routed, the ECO stage in the chain, ``a18_wire_correlation.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.
