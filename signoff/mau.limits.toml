@@ -80,3 +80,8 @@ max = 10
 [[goal]]
 figure = "bench_chained_latency_cycles"
 max = 17
+
+[[goal]]
+figure = "die_area_um2"
+min = 65500
+max = 66800
