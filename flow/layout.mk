@@ -2,8 +2,12 @@
 # Revision A's length sets the pin columns of both revisions. Revision B moves only the
 # east edge, by exactly 5% of that length. The core keeps a margin of four rows inside the die,
 # so that its outer rails keep their vias.
+# The floorplan database of the scan netlist holds 11,567 um2 of cells and taps and
+# 15,592 um2 of macros, so the starting utilization of 42% needs a core of 64,665 um2. The
+# length stays at 560 um and the height takes the rest: 430 rows of 0.27 um (116.10 um of
+# core, 118.26 um of die, 41.9%). The specification's floorplan section gives the reasons.
 export MAU_LENGTH_A ?= 560.0
-export MAU_HEIGHT ?= 112.32
+export MAU_HEIGHT ?= 118.26
 MAU_LENGTH = $(shell awk 'BEGIN { l = $(MAU_LENGTH_A); if ("$(MAU_REVISION)" == "B") l = 0.95 * l; printf "%.3f", l }')
 MAU_DIE_HEIGHT = $(shell awk 'BEGIN { printf "%.3f", int($(MAU_HEIGHT) / 0.27 + 1e-6) * 0.27 }')
 MAU_CORE_RIGHT = $(shell awk 'BEGIN { printf "%.3f", 1.08 + int(($(MAU_LENGTH) - 2.16) / 0.054 + 1e-6) * 0.054 }')

@@ -29,9 +29,17 @@ foreach shift {-1.2 0.4} {
 }
 
 # M8 and M9 straps are as wide as the deck allows, at its spacing for wide metal. Their
-# pitches divide the bump pitches (56.16 and 64 um) and each pair is centred on a bump row
-# or column, so that every bump's pad covers the same straps.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.24 -offset 0.54
+# pitches divide the bump pitches (half the stage height north-south, 64 um east-west) and
+# each pair is centred on a bump row or column, so that every bump's pad covers the same
+# straps. The bump rows lie at a quarter and three quarters of the stage height, so that
+# stacked stages see the same bumps. A strap's offset places its centre, from the core's
+# edge, and each pair's second strap lies 3 um above or east of its first.
+set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set m8_pitch [format %.3f [expr {$die_top / 18.0}]]
+set m8_first [expr {$core_bottom + 1.5}]
+set m8_offset [format %.3f [expr {fmod($die_top / 4.0 - $m8_first, $m8_pitch)}]]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.4 -offset 4.1
 
 add_pdn_connect -grid core -layers {M1 M2}

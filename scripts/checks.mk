@@ -111,3 +111,26 @@ check-scan-bad:
 .PHONY: report-crossings
 report-crossings:
 	ODB=$(CHECK_RESULTS)/$(CHECK_STAGE).odb $(CHECK_OPENROAD) scripts/cut_crossings.tcl
+
+# power source points
+# signoff/power_A.toml and signoff/power_B.toml are generated from each revision's floorplan
+# database. power-sources writes them; check-power-sources writes them again into the work
+# folder and fails if the committed copies differ, so that sign-off never feeds a grid that
+# the outline has moved away from.
+.PHONY: power-sources check-power-sources
+power-sources:
+	@set -e; for revision in $(CHECK_REVISIONS); do \
+	  ODB=build/flow/$$revision/results/asap7/mau/base/2_floorplan.odb OUT=signoff/power_$$revision.toml \
+	    $(CHECK_OPENROAD) scripts/power_sources.tcl; \
+	done
+
+check-power-sources:
+	@mkdir -p $(CHECK_WORK)/power
+	ODB=$(CHECK_RESULTS)/2_floorplan.odb OUT=$(CHECK_WORK)/power/power_$(CHECK_REVISION).toml \
+	  $(CHECK_OPENROAD) scripts/power_sources.tcl
+	@if diff <(grep -v '^#' signoff/power_$(CHECK_REVISION).toml) <(grep -v '^#' $(CHECK_WORK)/power/power_$(CHECK_REVISION).toml) > $(CHECK_WORK)/power/power_$(CHECK_REVISION).diff; then \
+	  echo "power sources: PASS (signoff/power_$(CHECK_REVISION).toml matches the floorplan database)"; \
+	else \
+	  echo "power sources: FAIL: signoff/power_$(CHECK_REVISION).toml differs from the floorplan database ($$(grep -c '^[<>]' $(CHECK_WORK)/power/power_$(CHECK_REVISION).diff) lines, $(CHECK_WORK)/power/power_$(CHECK_REVISION).diff)"; \
+	  exit 1; \
+	fi

@@ -76,9 +76,9 @@ puts [format "%-40s %10s  %s" reading "measured %" "stated %"]
 puts [format "%-40s %10.1f  %s" "cells and macros over the core" $with_macros $stated_with_macros]
 puts [format "%-40s %10.1f  %s" "cells over the core outside the macros" $outside_macros $stated_outside_macros]
 
-# The band allows for the buffers, repair and hold cells that later stages add to the
-# starting figure.
-set band 3.0
+# The specification states the starting utilization, which only the floorplan database
+# shows, before the tree, repair and hold cells. Rows of 0.27 um move it by 0.1 points.
+set band 0.5
 if {abs($with_macros - $target) > $band} {
   fail [format "cells and macros over the core %.1f%%, outside %.1f%% +- %.1f" $with_macros $target $band]
 }
