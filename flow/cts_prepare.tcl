@@ -133,10 +133,15 @@ foreach iterm $clock_sinks {
 
 # SRAM clock gates beside their pins
 # Each SRAM's clock pin lies at the top of its pin edge, about 40 um above the foot of the
-# macro row. Its gate, an ICGx1 that repair may not resize, is moved into the channel
-# beside that pin, so that the tap's buffers drive the long wire and the gate drives only
-# its pin. Left where the placer put it, bank 4's gate took 222 ps and its wire 108 ps
-# (run a11). Legalization after the tree moves it to the nearest free site.
+# macro row. Its gate is moved into the channel beside that pin, so that the tap's buffers
+# drive the long wire and the gate drives only its pin. Left where the placer put it, bank
+# 4's gate took 222 ps and its wire 108 ps (run a11). Legalization after the tree moves it
+# to the nearest free site.
+# The gate is sized here, before the tree is built and trimmed, since repair never sizes
+# clock gates: an ICGx1 drove the 25 fF clock pin with 384 ps of slew at SS (run a18), and
+# sized up only in the ECO stage it clocked the SRAMs about 80 ps earlier than the trim had
+# set them (run b7).
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set row_height [ord::microns_to_dbu 0.27]
 set site_width [ord::microns_to_dbu 0.054]
 set halo [ord::microns_to_dbu 1.08]
@@ -154,6 +159,7 @@ foreach gate [$block getInsts] {
     }
   }
   if {$macro_pin eq "" || $others > 0} continue
+  $gate swapMaster $sram_gate_master
   set pin_box [$macro_pin getBBox]
   set macro_box [[$macro_pin getInst] getBBox]
   set gate_width [[$gate getMaster] getWidth]
@@ -168,7 +174,7 @@ foreach gate [$block getInsts] {
   $gate setLocation $x $y
   incr sram_gates
 }
-puts "cts_prepare: $sram_gates SRAM clock gates beside their clock pins"
+puts "cts_prepare: $sram_gates SRAM clock gates sized to [$sram_gate_master getName] beside their clock pins"
 
 # The tree builder then builds below each tap and each clock gate only, and leaves the
 # spine as it stands.
@@ -189,4 +195,8 @@ foreach gate [$block getInsts] {
 # layer, M2 and M3 too) 445 nets carried a rule, and 21 of the 60 violations that the
 # detailed router of run a16 could not clear lay on them, most where the region roots meet
 # the cells' pins on M2 beside the spine.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets [join $clock_nets " "]]
+# Leaf clusters span at most 25 um, not the builder's 50: in run a18 one leaf ran 28 um
+# from its BUFx24 to output_buffer.ready_registered, whose clock pin then saw 61.1 ps of
+# slew at TT (limit 60 ps).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets -apply_ndr none \
+  -clk_nets [join $clock_nets " "]]

@@ -13,6 +13,13 @@ puts "cts_repair: $clock_delays delay buffers for a target of [format %.1f $cloc
 # The SRAMs are clocked 20 ps ahead of the registers, which eases hold at their inputs.
 set sram_delays [clock_tree_trim [clock_tree_macro_pins] gate [expr {$clock_target - 20}] 10 BUFx2_ASAP7_75t_L 25 6]
 puts "cts_repair: $sram_delays delay buffers ahead of the SRAM clock gates"
+
+# rp_clk's registers are trimmed in the same way: its port budgets count from their mean
+# arrival too, and untrimmed its port registers lay up to 34.8 ps from the mean at SS in
+# run a18 (limit 30 ps).
+set rp_clock_target [clock_tree_quantile rp_clk 0.95]
+set rp_clock_delays [clock_tree_trim [clock_tree_registers rp_clk] {gate leaf} $rp_clock_target 10 BUFx2_ASAP7_75t_L 25 6]
+puts "cts_repair: $rp_clock_delays rp_clk delay buffers for a target of [format %.1f $rp_clock_target] ps"
 detailed_placement
 
 # constraints with the built tree

@@ -41,32 +41,6 @@ foreach net [$block getNets] {
   set had_pins([$net getName]) [eco_net_pins $net]
 }
 
-# SRAM clock gates
-# Each SRAM's clock pin loads its gate with 25 fF, and the ICGx1 that the tree stage leaves
-# there drove it with 383 ps of slew at SS in run a18, against the limit of 320 ps. The
-# resizer does not size clock gates (ICG cells are kept from synthesis and repair), so
-# every gate whose only load is a macro's clock pin becomes an ICGx4 here, before the
-# repairs, which then see the earlier SRAM clocks.
-set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set sram_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
-  set loads 0
-  set macros 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    incr loads
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr macros
-    }
-  }
-  if {$loads > 0 && $macros == $loads} {
-    replace_cell [$inst getName] [$sram_gate_master getName]
-    incr sram_gates
-  }
-}
-puts "eco: $sram_gates SRAM clock gates sized to ICGx4"
-
 # Global routes for the resizer
 # On a routed layout the resizer estimates each net that it changes from its global route,
 # and the routed database holds only the guides, from which it stopped with RSZ-0074. The
