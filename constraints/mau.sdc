@@ -125,3 +125,16 @@ set_input_delay {*}$rp_clk_outside -max $rp_scan_budget [get_ports {scan_in[15]}
 set_input_delay {*}$rp_clk_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$rp_clk_outside -max $rp_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$rp_clk_outside -min 0 [get_ports {scan_out[15]}]
+
+# counter-lane container selects
+set lane_selects [get_cells {configuration.lanes*.lane_register.data_out*}]
+set lane_counts [get_cells {pipeline.lane?.bytes*}]
+# A lane's container number (configuration.lanes[n].lane_register) is written only when
+# configuration is applied, which waits for a drained pipeline, and a lane's byte count
+# (pipeline.laneN.bytes) loads only when a report leaves the OP stage, several cycles after
+# the next vector enters. The select therefore stands unchanged through the cycle before
+# every load, which the bench asserts at each load (lane_select_stable), and its paths to
+# the byte counts get two cycles for setup.
+set_multicycle_path -setup 2 -from $lane_selects -to $lane_counts
+# Hold on the same paths stays checked against the launch edge.
+set_multicycle_path -hold 1 -from $lane_selects -to $lane_counts

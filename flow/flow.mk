@@ -1,8 +1,9 @@
 FLOW_REVISION ?= A
-FLOW_THREADS ?= 8
-# The detailed router is the one stage that scales with threads, and nothing else runs
-# beside it, so that its memory peaks are its own.
-FLOW_ROUTE_THREADS ?= 14
+FLOW_THREADS ?= 7
+# Both revisions run side by side, 7 threads each, on the 15 cores of the build machine.
+# The detailed router's memory grows with its threads: at 14 threads it peaked at 25.5 GB
+# (revision A, run a18), so two routers at 14 would not fit in 48 GB.
+FLOW_ROUTE_THREADS ?= 7
 flow_threads_route = $(FLOW_ROUTE_THREADS)
 flow_threads_eco = $(FLOW_ROUTE_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
