@@ -8,7 +8,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/mau.toml
 PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
 
-.PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-xprop signoff-pins
+.PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-flows signoff-xprop signoff-pins
 
 help:
 	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | views"
@@ -68,7 +68,7 @@ build/signoff/mau-B.toml: $(SIGNOFF_CONFIG)
 	  -e 's|"signoff/power_A.toml"|"signoff/power_B.toml"|' \
 	  -e '/^include = /a name = "mau-B"' \
 	  -e 's|build/flow/A/results/asap7/mau/base/6_final|build/flow/B/results/asap7/mau/base/6_final|' $< > $@
-signoff_steps = $(foreach revision,$(SIGNOFF_REVISIONS),signoff-flow-$(revision)) \
+signoff_steps = signoff-flows \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-scan-$(revision)) \
 	signoff-xprop \
@@ -106,12 +106,26 @@ signoff-steps:
 	  summary=$$(grep -E '^(SIGNOFF [A-Z]+|[a-z_ -]+: (PASS|FAIL))' $$log | tail -1); \
 	  [ -n "$$summary" ] || summary=$$(grep -v '^\s*$$' $$log | tail -1); \
 	  case "$$summary" in "SIGNOFF "*) verdict=$$(echo "$$summary" | sed 's/^SIGNOFF \([A-Z]*\).*/\1/');; esac; \
-	  case $$step in signoff-flow-*) [ $$verdict = PASS ] || stop="$$step failed";; esac; \
+	  case $$step in signoff-flow*) [ $$verdict = PASS ] || stop="$$step failed";; esac; \
 	  read seconds kilobytes < <(tail -1 $(SIGNOFF_WORK)/$$step.time); \
 	  printf '%-24s %-8s %9.0f %9.0f  %s\n' $$step $$verdict $$seconds $$((kilobytes / 1024)) "$$summary" \
 	    >> $(SIGNOFF_WORK)/verdicts.txt; \
 	done; \
 	exit $$failed
+
+# The revisions' flows run side by side after revision A's synthesis, which both lay out.
+# Each writes its own log beside the step's.
+signoff-flows:
+	$(MAKE) --no-print-directory FLOW_REVISION=A synth
+	@pids=""; for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-flow-$$revision > $(SIGNOFF_WORK)/signoff-flow-$$revision.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "flow $$revision: $$(tail -1 $(SIGNOFF_WORK)/signoff-flow-$$revision.log)"; \
+	done; \
+	[ $$failed = 0 ] && echo "flows: PASS" || { echo "flows: FAIL"; exit 1; }
 
 signoff-flow-%:
 	$(MAKE) --no-print-directory FLOW_REVISION=$* gds

@@ -73,7 +73,13 @@ $(flow_stamps)/synth.done: FORCE
 
 endif
 
-$(flow_stamps)/floorplan.done: $(flow_stamps)/floorplan.inputs $(flow_stamps)/synth.done
+# The layout follows the netlist's content, so an RTL change that leaves the netlist as it
+# was (an assertion or a comment) reruns synthesis and nothing after it.
+$(flow_stamps)/netlist.done: $(flow_stamps)/synth.done
+	@sha256sum $(flow_results)/1_synth.v $(flow_results)/1_synth.sdc > $@.new
+	@if cmp -s $@.new $@.sum && [ -f $@ ]; then rm $@.new; else mv $@.new $@.sum; touch $@; fi
+
+$(flow_stamps)/floorplan.done: $(flow_stamps)/floorplan.inputs $(flow_stamps)/netlist.done
 	$(flow_orfs) do-floorplan
 	touch $@
 
