@@ -1,7 +1,7 @@
 Strawberry-MAU design review
 ============================
 
-The design plan of Strawberry-MAU was reviewed by engineers who had no part in it. They worked concrete cases through the plan and reported only faults that they could show, each with its failing case. The table keeps every finding, the fix now in the Strawberry-MAU specification, and the bench run, model or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
+The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C7 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,38 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - minor
      - Already held: each table has ``MISS_ROW`` (bits 15 to 8 of its ``MISS`` register), and its banks are read at that row on a miss.
      - Bench run ``test=tables``, miss-row rounds in the first and the second pass.
+   * - C1
+     - The outline took the 63,000 um2 that 42% gives as the die, not the core, and the frozen netlist's floorplan holds 11,567 um2 of cells and taps, so revision A started at 44.2% on 560 x 112.32 um and every later figure was made on an outline 5% smaller than the specification's.
+     - serious
+     - The core is re-derived from the floorplan database as (cells, taps and macros) / 0.42, and the height takes the extra area, since the tight cut lies across the length: 560 x 118.26 um, 41.9% (specification, section Outline).
+     - Utilization script ``scripts/utilization.tcl`` on the floorplan of both revisions (41.9% and 44.2%), which rejects the old outline at 44.2%; locked die-area goals of both revisions in sign-off.
+   * - C2
+     - The utilization script allowed 42 +- 3 points at the floorplan stage, where no later cells exist yet, so it passed the 44.2% outline.
+     - minor
+     - The band is 0.5 points at the floorplan (42 and 42 / 0.95).
+     - ``scripts/utilization.tcl``, shown to fail on the 560 x 112.32 um floorplan.
+   * - C3
+     - The ECO stage stopped with DRT-1231 on scan pins of untouched flops (revision A), and a database written under jemalloc could not be read (revision B, ORD-0054), so both final databases were finished by hand.
+     - serious
+     - The ECO stage follows the round of removing fillers, locking unchanged cells around legalization, destroying wires only on nets whose pins changed or moved and routing incrementally, and writes its database without jemalloc.
+     - ECO stage run record under ``runs/`` and ``make gds`` through the ECO on both revisions.
+   * - C4
+     - The SRAM clock gates were sized from ICGx1 to ICGx4 only in the ECO, after the latency trim, which clocked the SRAMs about 80 ps early and took revision B's setup from -19.0 to -27.2 ps.
+     - serious
+     - Each SRAM's gate is sized in the clock-tree stage before the tree is built and trimmed.
+     - Clock-tree stage of the runs on the re-derived outline, and ``scripts/clock_skew.tcl`` (SRAM clock pins against the register mean).
+   * - C5
+     - Revision A's worst path ran from a lane's container number through a 32-way AND-OR to the lane's byte count, and revision B's from the held request through the register read-back to the read register, both timed in one cycle.
+     - serious
+     - The container number changes only into a drained pipeline, so its paths to the byte counts take two cycles for setup, proven by the bench assertion ``lane_select_stable``. A direct register read loads the read register in the cycle after the request register, so that path is a true single-cycle path and is closed in the layout.
+     - Bench assertion ``lane_select_stable`` in every RTL test, and sign-off's timing on both revisions.
+   * - C6
+     - An RTL run from random register values stopped at the scoreboard assertion before the reset had reached the logic, because the assertion was guarded only by the logic reset being low.
+     - minor
+     - The assertions are guarded on a completed reset, with no logic change, and the reset tests also run from a random start at the minimum reset lengths.
+     - Bench runs of the core and register-port reset tests from random start values.
+   * - C7
+     - ``make signoff`` ran the two revisions' flows one after the other, about 6 to 7 hours in all, beyond a working session.
+     - minor
+     - Both flows run side by side after revision A's synthesis, 7 threads each, routers included, within the machine's 48 GB.
+     - Wall time and peak memory of ``make signoff``, printed at its end and recorded in the run table.

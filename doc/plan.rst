@@ -340,7 +340,11 @@ Floorplan
 Outline
 ~~~~~~~
 
-Utilization is the area of standard cells, taps and macros over the core area, as the flow and sign-off count it. The 21 macros take 15,601 um2. The first placement of the full design held 10,632 um2 of standard cells and taps before scan, and scan flops add about 820 um2. At the starting utilization of 42% the core needs about 63,000 um2, which at 5:1 gives a length near 560 um. Revision A's die is therefore 560 x 112.32 um (416 rows of 0.27 um), with the core 1.08 um inside the die on every side, so that the power grid keeps the vias of its outer rails. Revision B moves the east edge west by 5% of revision A's length, to 532 um, and raises utilization by the same factor, to about 44%. The requirements' figure of about 47% for revision B counts cells over the area outside the macros, and that reading is reported beside the other by the utilization script.
+Utilization is the area of standard cells, taps and macros over the core area, as the flow and sign-off count it, taken on the floorplan database of the frozen scan netlist. That database holds 11,567 um2 of standard cells and taps and 15,592 um2 of macros, so the starting utilization of 42% needs a core of 64,665 um2. The core lies 1.08 um inside the die on every side, so that the power grid keeps the vias of its outer rails, and the die is then about 66,150 um2.
+
+The aspect follows the routing. The long buses run east-west and the tightest cut lies across the length (section Routing), so its capacity is the number of east-west tracks, which grows with the height, while its demand does not. Extra length adds tracks to no cut and makes every path that crosses the length longer, the RS resolve, the XB return and the crossbars among them. The length therefore stays at 560 um and the height takes the rest of the area: 430 rows of 0.27 um give a core of 557.82 x 116.10 um (64,763 um2, 41.9%) and a die of 560 x 118.26 um (66,226 um2, 4.7:1). Against 571 x 115.8 um at 5:1 and 589 x 112.3 um at the old height, the logic band below the macro row is 2.5 um and 5.9 um taller (4% and 9% more east-west tracks), and no path grows longer, where those outlines lengthen every cross-length path by 2% and 5%. The first outline, 560 x 112.32 um, took 63,000 um2 as the die rather than the core and started at 44.2%, which the utilization script now rejects: it holds the floorplan reading to 42 +- 0.5%.
+
+Revision B moves the east edge west by 5% of revision A's length, to 532 um (62,914 um2), and raises utilization by the same factor, to 44.2%, which the script holds to 42 / 0.95 +- 0.5%. The requirements' figure of about 47% for revision B counts cells over the area outside the macros, and that reading (25%) is reported beside the other. The floorplan, pin, grid and bump scripts take the length and height from the flow's settings and derive the columns, the macro spacing, the straps and the source points from them.
 
 Macro row
 ~~~~~~~~~
@@ -357,7 +361,7 @@ unit      macros
 11        exact-match banks 10 and 11
 ========= ===================================================
 
-Every pin of a macro lies on one vertical edge (M4). In each pair the west macro is mirrored, so that both face a shared pin channel of 12 um, and the instruction memory has a channel of 18 um to its west. A channel carries about 280 pins of two macros. Its M3 and M5 tracks (about 330 and 250 across 12 um) take them north-south with room for the hold buffers of the SRAM inputs. A soft placement blockage keeps logic out of each channel, and a 1 um halo surrounds each macro. The row takes 505.7 um of macros and channels, and the remaining length is shared equally between the eleven units (5.2 um in revision A, 2.4 um in revision B). The logic band below the row is about 67 um tall.
+Every pin of a macro lies on one vertical edge (M4). In each pair the west macro is mirrored, so that both face a shared pin channel of 12 um, and the instruction memory has a channel of 18 um to its west. A channel carries about 280 pins of two macros. Its M3 and M5 tracks (about 330 and 250 across 12 um) take them north-south with room for the hold buffers of the SRAM inputs. A soft placement blockage keeps logic out of each channel, and a 1 um halo surrounds each macro. The row takes 505.7 um of macros and channels, and the remaining length is shared equally between the eleven units (5.2 um in revision A, 2.4 um in revision B). The logic band below the row is about 73 um tall.
 
 Vector registers
 ~~~~~~~~~~~~~~~~
@@ -386,19 +390,19 @@ M1, M2   rails on every row                                  standard cells
 M5       0.216 um straps at 5.4 um, own straps over macros   reach the macros' M4 supply pins
 M6       0.288 um straps at 10.8 um, also across macros      join the M5 straps to M7
 M7       two pairs of 0.544 um straps on column boundaries   between the header pin groups
-M8, M9   2 um straps at 6.24 and 6.4 um                      fed from the bumps at sign-off's source points
+M8, M9   2 um straps at 6.57 and 6.4 um                      fed from the bumps at sign-off's source points
 ======== =================================================== ==============================================
 
 The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, from M7 to M8 0.08 um and from M8 to M9 0.114 um, to keep the deck's via spacing. Signals use M1 to M7. Each SRAM carries its own M5 straps, placed from its own edge so that they lie wholly on its M4 supply stripes, and the core's M5 straps stop at the macro halo. The M7 straps lie within 1.5 um of a column boundary, which keeps them more than 5.9 um from every column centre and clear of the valid and ready pins beside the middle boundary. M8 and M9 carry only the supplies, in straps of the deck's greatest width (2 um) at its spacing for wide metal (1 um).
 
-The grid is fed from the chip's flip-chip bumps. The integration is assumed to place them over the block on a grid of 64 um east-west and 56.16 um north-south, with VDD and VSS alternating along each row and from one row to the next. The M9 pitch is a tenth of the bump pitch and the M8 pitch a ninth of the row pitch, and each pair of straps is centred on a bump column or row, so that every bump's pad covers the same straps. Two rows fall on every stage (at y = 28.08 and 84.24 um), so that stacked stages see the same bumps. Sign-off feeds each rail at the crossings of its M8 and M9 straps that a 30 um pad covers, 20 under a bump away from the block's ends. This gives nine bumps and 170 points for each rail, all of which also lie on revision B's straps. The drop is counted from the bumps, so the package and the bumps themselves are outside it. Its limit is 3% of the 0.7 V supply (21 mV) on each rail, at the power of the workload run's one-pass traffic at full rate, with 3 mW added for each 256x64 macro and 6 mW for the instruction memory.
+The grid is fed from the chip's flip-chip bumps. The integration is assumed to place them over the block on a grid of 64 um east-west and half the stage height north-south (59.13 um), with VDD and VSS alternating along each row and from one row to the next. The M9 pitch is a tenth of the bump pitch and the M8 pitch a ninth of the row pitch, and each pair of straps is centred on a bump column or row, so that every bump's pad covers the same straps. Two rows fall on every stage (at y = 29.565 and 88.695 um), so that stacked stages see the same bumps. Sign-off feeds each rail at the crossings of its M8 and M9 straps that lie wholly under a 30 um pad, 16 under a bump away from the block's ends. ``scripts/power_sources.tcl`` reads the straps from each revision's floorplan database and writes the points (``make power-sources``), and sign-off's floorplan step fails if the committed copies differ. This gives nine bumps and 136 points for VDD and 140 for VSS in both revisions. The drop is counted from the bumps, so the package and the bumps themselves are outside it. Its limit is 3% of the 0.7 V supply (21 mV) on each rail, at the power of the workload run's one-pass traffic at full rate, with 3 mW added for each 256x64 macro and 6 mW for the instruction memory.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 ``clk`` enters at the middle of the west edge and ``rp_clk`` beside it. Each stage's register group, each SRAM and each configuration register group has its own clock gate, 161 in all. Port budgets count from the mean clock arrival at the registers, so every register on a port path must lie within 30 ps of that mean at every corner. The stock tree does not meet this (run records a4 and a5), because a stage gate drives 500 to 900 registers spread over the whole length from one place.
 
-The length is divided into four regions of about 140 um. A stage gate whose registers lie in several regions is copied into each of them, beside its registers, with the same enable. A spine of BUFx24 buffers about 140 um apart carries ``clk`` from its pin to the middle of the length and splits it twice, so that every region's tap lies at the same depth. The spine's nets carry a rule of double width and spacing, which also keeps them on M4 to M7 in global routing. Each region has one tap in the middle of the logic band for the register gates and one at the foot of the macro row for the SRAM gates. The tree builder then builds only below the taps and the gates, with its wires estimated on M5. After the tree, delay buffers bring each gate and each leaf to within 10 ps of the arrival that 95% of the registers reach, and the SRAM gates 20 ps ahead of it, which eases hold at the SRAM inputs. The SRAM clock pins stay on their own gates and never form a separate macro tree. ``scripts/clock_skew.tcl`` reports the insertion delay and the distance from the mean over the port registers, all registers and the SRAM clock pins at each corner, each corner in its own session.
+The length is divided into four regions of about 140 um. A stage gate whose registers lie in several regions is copied into each of them, beside its registers, with the same enable. A spine of BUFx24 buffers about 140 um apart carries ``clk`` from its pin to the middle of the length and splits it twice, so that every region's tap lies at the same depth. The spine's nets carry a rule of double width and spacing, which also keeps them on M4 to M7 in global routing. Each region has one tap in the middle of the logic band for the register gates and one at the foot of the macro row for the SRAM gates. The tree builder then builds only below the taps and the gates, with its wires estimated on M5. Each SRAM's gate is an ICGx4, sized before the tree is built, because its 25 fF clock pin gave an ICGx1 384 ps of slew at SS (run a18). Leaf clusters span at most 25 um. After the tree, delay buffers bring each gate and each leaf to within 10 ps of the arrival that 95% of the registers reach, and the SRAM gates 20 ps ahead of it, which eases hold at the SRAM inputs. ``rp_clk``'s registers are trimmed in the same way. The SRAM clock pins stay on their own gates and never form a separate macro tree. ``scripts/clock_skew.tcl`` reports the insertion delay and the distance from the mean over the port registers, all registers and the SRAM clock pins at each corner, each corner in its own session.
 
 RTL freeze
 ----------
