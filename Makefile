@@ -145,33 +145,55 @@ signoff-pins:
 	$(MAKE) --no-print-directory check-pins CHECK_STAGE=$(CHECK_FINAL)
 
 # hand-off views
-# Each corner's Liberty is written in a session of its own, from the extracted layout.
+# Every view is written from the revision's final database, and each corner's Liberty in
+# a session of its own, from the extracted layout. A view that is missing or empty fails
+# the target. With make -j2 views both revisions are written at once.
 VIEWS_REVISIONS ?= $(SIGNOFF_REVISIONS)
+VIEWS_THREADS ?= 2
 views_corners := SS TT FF
 views_modes := func shift
 views_dir = build/views/$(FLOW_REVISION)
 views_work = build/views/work/$(FLOW_REVISION)
+views_prefix = $(views_dir)/mau_$(FLOW_REVISION)
+views_files = $(views_prefix).gds $(views_prefix).lef $(views_prefix).v $(views_prefix)_pg.v \
+	$(foreach corner,$(views_corners),$(views_prefix)_$(corner).spef $(views_prefix)_$(corner).lib) \
+	$(foreach mode,$(views_modes),$(views_prefix)_$(mode).sdc)
+views_openroad = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+views_env = ODB=$(flow_results)/6_final.odb VIEWS=$(views_dir) WORK=$(views_work) REVISION=$(FLOW_REVISION)
+views_targets := $(addprefix views-,$(VIEWS_REVISIONS))
 
+.PHONY: views-compare $(views_targets)
+
+# The flow is brought up to date one revision at a time, since revision B's flow checks
+# revision A's synthesis stamps too.
 views:
 	@set -e; for revision in $(VIEWS_REVISIONS); do \
-	  $(MAKE) --no-print-directory FLOW_REVISION=$$revision views-revision; \
+	  $(MAKE) --no-print-directory FLOW_REVISION=$$revision gds; \
 	done
+	$(MAKE) --no-print-directory $(views_targets)
 
-views-revision: $(flow_results)/6_final.gds
+$(views_targets): views-%:
+	$(MAKE) --no-print-directory FLOW_REVISION=$* views-revision
+
+views-revision:
+	@test -s $(flow_results)/6_final.gds || { echo "views $(FLOW_REVISION): FAIL: no GDS in $(flow_results)"; exit 1; }
 	rm -rf $(views_dir) $(views_work)
 	mkdir -p $(views_dir) $(views_work)
-	cp $(flow_results)/6_final.gds $(views_dir)/mau.gds
-	ODB=$(flow_results)/6_final.odb VIEWS=$(views_dir) $(CHECK_OPENROAD) scripts/views_abstract.tcl
+	cp $(flow_results)/6_final.gds $(views_prefix).gds
+	@echo "views $(FLOW_REVISION): abstract and netlists"
+	@$(views_env) $(views_openroad) scripts/views_abstract.tcl > $(views_work)/abstract.log 2>&1 \
+	  || { tail -5 $(views_work)/abstract.log; exit 1; }
 	@set -e; for corner in $(views_corners); do \
-	  echo "views: $$corner"; \
-	  ODB=$(flow_results)/6_final.odb VIEWS=$(views_dir) WORK=$(views_work) CORNER=$$corner \
-	    $(CHECK_OPENROAD) scripts/views_liberty.tcl > $(views_work)/liberty_$$corner.log 2>&1 \
+	  echo "views $(FLOW_REVISION): $$corner"; \
+	  $(views_env) CORNER=$$corner $(views_openroad) scripts/views_liberty.tcl > $(views_work)/liberty_$$corner.log 2>&1 \
 	    || { tail -5 $(views_work)/liberty_$$corner.log; exit 1; }; \
 	done
 	@set -e; for mode in $(views_modes); do \
-	  echo "views: $$mode"; \
-	  ODB=$(flow_results)/6_final.odb VIEWS=$(views_dir) MODE=$$mode \
-	    $(CHECK_OPENROAD) scripts/views_sdc.tcl > $(views_work)/sdc_$$mode.log 2>&1 \
+	  echo "views $(FLOW_REVISION): $$mode"; \
+	  $(views_env) MODE=$$mode $(views_openroad) scripts/views_sdc.tcl > $(views_work)/sdc_$$mode.log 2>&1 \
 	    || { tail -5 $(views_work)/sdc_$$mode.log; exit 1; }; \
+	done
+	@for file in $(views_files); do \
+	  test -s $$file || { echo "views $(FLOW_REVISION): FAIL: $$file was not written"; exit 1; }; \
 	done
 	ls -l $(views_dir)

@@ -3,7 +3,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {ODB VIEWS} {
+foreach name {ODB VIEWS REVISION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -17,9 +17,10 @@ if {$block eq "NULL"} {
   fail "$::env(ODB) holds no block"
 }
 file mkdir $::env(VIEWS)
+set prefix $::env(VIEWS)/mau_$::env(REVISION)
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/mau.lef
+write_abstract_lef -bloat_occupied_layers $prefix.lef
 
 # netlists
 # The logical netlist leaves out taps, fill and decap cells, which have no signal pins.
@@ -38,7 +39,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(VIEWS)/mau.v
-write_verilog -include_pwr_gnd $::env(VIEWS)/mau_pg.v
+write_verilog -remove_cells $physical $prefix.v
+write_verilog -include_pwr_gnd ${prefix}_pg.v
 
 puts "views: abstract and netlists of $::env(ODB) in $::env(VIEWS)"

@@ -14,7 +14,7 @@ proc flow_setting {name} {
   return $value
 }
 
-foreach name {ODB VIEWS WORK CORNER} {
+foreach name {ODB VIEWS WORK REVISION CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -23,6 +23,7 @@ if {![file exists $::env(ODB)]} {
   fail "database missing: $::env(ODB)"
 }
 set corner $::env(CORNER)
+set prefix $::env(VIEWS)/mau_$::env(REVISION)_$corner
 
 # libraries of the corner
 # Only this corner's libraries are loaded. With several corners in one session, every
@@ -42,12 +43,11 @@ read_db $::env(ODB)
 # The kit's extraction rules hold one model, so every corner gets the same parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [flow_setting RCX_RULES]
-set spef $::env(VIEWS)/mau_$corner.spef
-write_spef $spef
-if {[catch {exec grep -q -m1 {^\*D_NET} $spef}]} {
+write_spef $prefix.spef
+if {[catch {exec grep -q -m1 {^\*D_NET} $prefix.spef}]} {
   fail "extraction found no routed net in $::env(ODB)"
 }
-read_spef $spef
+read_spef $prefix.spef
 
 # constraints of mode func without the driving cell
 # write_timing_model counts an input's driving cell into every arc from that input, the
@@ -63,11 +63,17 @@ set model_sdc $::env(WORK)/mau_model_$corner.sdc
 set handle [open $model_sdc w]
 puts -nonewline $handle $sdc
 close $handle
+
+# The constraints are read before the clocks are propagated, so that port delays count
+# from the clock port rather than from the mean register arrival. The model leaves port
+# delays out, and the comparison with flat timing reads them the same way.
 set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 # timing model
-write_timing_model -library_name mau_$corner -cell_name mau $::env(VIEWS)/mau_$corner.lib
+write_timing_model -library_name mau_$::env(REVISION)_$corner -cell_name mau $prefix.lib
+if {![file exists $prefix.lib] || [file size $prefix.lib] == 0} {
+  fail "write_timing_model wrote no $prefix.lib"
+}
 puts "views: $corner Liberty and parasitics of $::env(ODB) in $::env(VIEWS)"

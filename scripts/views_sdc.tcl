@@ -6,7 +6,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {ODB VIEWS MODE} {
+foreach name {ODB VIEWS REVISION MODE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -14,7 +14,8 @@ foreach name {ODB VIEWS MODE} {
 if {$::env(MODE) ni {func shift}} {
   fail "unknown mode $::env(MODE)"
 }
-set spef $::env(VIEWS)/mau_SS.spef
+set prefix $::env(VIEWS)/mau_$::env(REVISION)
+set spef ${prefix}_SS.spef
 foreach file [list $::env(ODB) $spef] {
   if {![file exists $file]} {
     fail "$file missing"
@@ -37,5 +38,5 @@ read_spef $spef
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built 1
 read_sdc $root/constraints/mau.sdc
-write_sdc -no_timestamp $::env(VIEWS)/mau_$::env(MODE).sdc
+write_sdc -no_timestamp ${prefix}_$::env(MODE).sdc
 puts "views: constraints of mode $::env(MODE) in $::env(VIEWS)"
