@@ -11,7 +11,7 @@ PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
 .PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-xprop signoff-pins
 
 help:
-	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | views"
+	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | views | views-compare"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module mau \
@@ -197,3 +197,30 @@ views-revision:
 	  test -s $$file || { echo "views $(FLOW_REVISION): FAIL: $$file was not written"; exit 1; }; \
 	done
 	ls -l $(views_dir)
+
+# Each Liberty view is held to flat timing of the same database at the same corner, under
+# the constraints that it was written from and on the same parasitics, with port delays
+# counted from the clock port. The table gives the worst slack from and to each port group
+# in both, and names the largest difference.
+views_compare_targets := $(addprefix views-compare-,$(VIEWS_REVISIONS))
+views_compare_tables = $(foreach revision,$(VIEWS_REVISIONS),$(foreach corner,$(views_corners),\
+	build/views/work/$(revision)/compare_$(corner).tsv))
+
+.PHONY: views-compare-revision $(views_compare_targets)
+
+views-compare: $(views_compare_targets)
+	@SIDE=table TABLES="$(views_compare_tables)" OUT=build/views/compare.txt sta -no_init -no_splash -exit scripts/views_compare.tcl
+	@cat build/views/compare.txt
+
+$(views_compare_targets): views-compare-%:
+	$(MAKE) --no-print-directory FLOW_REVISION=$* views-compare-revision
+
+views-compare-revision:
+	@set -e; for corner in $(views_corners); do \
+	  echo "views-compare $(FLOW_REVISION): $$corner"; \
+	  rm -f $(views_work)/compare_$$corner.tsv; \
+	  $(views_env) CORNER=$$corner SIDE=flat $(views_openroad) scripts/views_compare.tcl \
+	    > $(views_work)/compare_flat_$$corner.log 2>&1 || { tail -5 $(views_work)/compare_flat_$$corner.log; exit 1; }; \
+	  $(views_env) CORNER=$$corner SIDE=view sta -no_init -no_splash -exit scripts/views_compare.tcl \
+	    > $(views_work)/compare_view_$$corner.log 2>&1 || { tail -5 $(views_work)/compare_view_$$corner.log; exit 1; }; \
+	done
