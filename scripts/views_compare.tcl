@@ -204,6 +204,7 @@ switch $side {
     set lines [list [format $line_format revision corner group ports setup_flat setup_view setup_diff \
       hold_flat hold_view hold_diff worst_port_flat]]
     set largest {}
+    set by_corner {}
     dict for {key checks} $rows {
       lassign $key revision corner group direction
       set cells {}
@@ -215,12 +216,37 @@ switch $side {
         if {![dict exists $largest $kind] || abs($difference) > abs([lindex [dict get $largest $kind] 0])} {
           dict set largest $kind [list $difference $revision $corner $group $flat_slack $slack]
         }
+        set place [list $revision $corner $kind]
+        if {![dict exists $by_corner $place] || abs($difference) > abs([lindex [dict get $by_corner $place] 0])} {
+          dict set by_corner $place [list $difference $group]
+        }
       }
       lappend lines [format $line_format $revision $corner $group $direction {*}$cells [lindex [dict get $checks setup] 3]]
     }
 
+    set kinds {{in setup} {in hold} {out setup} {out hold} {reset setup}}
+    lappend lines "" "largest difference of each revision and corner:"
+    set summary_format "%-8s %-6s %-20s %-20s %-20s %-20s %s"
+    lappend lines [format $summary_format revision corner {*}$kinds]
+    foreach revision [lsort -unique [lmap place [dict keys $by_corner] {lindex $place 0}]] {
+      foreach corner {SS TT FF} {
+        set cells {}
+        foreach kind $kinds {
+          if {[dict exists $by_corner [list $revision $corner $kind]]} {
+            lassign [dict get $by_corner [list $revision $corner $kind]] difference group
+            lappend cells [format "%+.1f %s" $difference $group]
+          } else {
+            lappend cells -
+          }
+        }
+        if {[lsort -unique $cells] ne "-"} {
+          lappend lines [format $summary_format $revision $corner {*}$cells]
+        }
+      }
+    }
+
     lappend lines "" "largest differences (diff is view minus flat, above 0 where the view is optimistic):"
-    foreach kind {{in setup} {in hold} {out setup} {out hold} {reset setup}} {
+    foreach kind $kinds {
       if {![dict exists $largest $kind]} {
         lappend lines [format "  %-12s none" $kind]
         continue

@@ -56,12 +56,12 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, pin, tap and power-grid scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface specification, review table, protocol models |
+| `doc/` | specification, interface specification, integration notes, review table, protocol models |
 | `runs/` | run table and run records |
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which makes every check of the sign-off), OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, rumur for `make model`, and jemalloc (Debian package `libjemalloc2`) for the route stage, whose detailed router runs with it preloaded. The detailed router peaks at 48.4 GB on revision A, so a machine of 48 GB needs swap space for that stage. `.ci/run` installs the Debian packages that CI uses.
+The project needs these installed tools: `signoff` (the sign-off command, which makes every check of the sign-off), OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD and its static timing analyzer `sta` (for `make views-compare`), Yosys with `read_slang`, Verilator, rumur for `make model`, and jemalloc (Debian package `libjemalloc2`) for the route stage, whose detailed router runs with it preloaded. The detailed router peaks at 48.4 GB on revision A, so a machine of 48 GB needs swap space for that stage. `.ci/run` installs the Debian packages that CI uses.
 
 ## Commands
 
@@ -89,7 +89,8 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make model` | the Murphi models (outside CI, about ten minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | the flow of revision A (`FLOW_REVISION=B` for revision B), each stage saving its database under `build/flow/A`; `eco` repairs timing on the extracted routed layout and feeds `finish` |
 | `make signoff` | for revisions A and B: the flow from a clean checkout to GDS, the whole sign-off run with `--record` (revision B's configuration is generated from revision A's), and the project's own checks, with wall time and peak memory |
-| `make views` | hand-off views: GDS, LEF, netlists, SPEF and a Liberty view for each corner, each written in its own session |
+| `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
+| `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
 | `make image` | the layout picture of a database |
 | `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad` | the project's own checks |
 
