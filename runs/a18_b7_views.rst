@@ -1,7 +1,7 @@
 Runs a18 and b7: hand-off views against flat timing
 ===================================================
 
-The hand-off views were written from copies of the final databases of runs a18 and b7, which come from the route stage and are not signed off, so every figure here is a trial. Both revisions ran at once with ``make -j2 views`` and then ``make -j2 views-compare``, two threads a session. Writing the views took 9.8 minutes for revision A and 9.9 for B, with at most 2.0 GB in one session, and the comparison took 4.0 minutes (1.9 GB).
+The hand-off views were written from copies of the final databases of runs a18 and b7, which come from the route stage and are not signed off, so every figure here is a trial. Both revisions ran at once with ``make -j2 views`` and then ``make -j2 views-compare``, two threads a session. Writing the views of both revisions took 10 to 14 minutes, beside the two flows that shared the machine, with at most 2.0 GB in one session, and the comparison took 4 to 5 minutes (1.9 GB). A second run of both targets from this record's commit gave the same table.
 
 Views
 -----
