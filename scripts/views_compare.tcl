@@ -18,7 +18,12 @@ if {![info exists ::env(SIDE)]} {
   fail "SIDE is not set"
 }
 set side $::env(SIDE)
-set needed [expr {$side eq "table" ? {TABLES OUT} : {VIEWS WORK REVISION CORNER}}]
+switch $side {
+  flat { set needed {ODB VIEWS WORK REVISION CORNER} }
+  view { set needed {VIEWS WORK REVISION CORNER} }
+  table { set needed {TABLES OUT} }
+  default { fail "unknown side $side" }
+}
 foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
