@@ -80,9 +80,21 @@ module mau_input_buffer (
   end
 
   // upstream keeps the ready protocol
+  // The check waits for a logic reset to have acted, because from a random start the
+  // count holds any value until then. Synthesis reads neither the check nor its flag,
+  // so that the netlist keeps its names.
+`ifndef SYNTHESIS
+  bit reset_done;
+
+  initial
+    reset_done = 1'b0;
+
   always @(posedge clk) begin
-    if (!logic_reset)
+    if (reset_done && !logic_reset)
       assert (!(hv_in_valid & (count == 2'd3) & ~take));
+    if (logic_reset)
+      reset_done <= 1'b1;
   end
+`endif
 
 endmodule

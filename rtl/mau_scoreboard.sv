@@ -96,9 +96,21 @@ module mau_scoreboard (
   end
 
   // a claimed bubble slot never meets a return
+  // The check waits for a logic reset to have acted, because from a random start the
+  // slots hold any value until then. Synthesis reads neither the check nor its flag,
+  // so that the netlist keeps its names.
+`ifndef SYNTHESIS
+  bit reset_done;
+
+  initial
+    reset_done = 1'b0;
+
   always @(posedge clk) begin
-    if (!logic_reset)
+    if (reset_done && !logic_reset)
       assert (!(bubble_slot[0] & return_valid));
+    if (logic_reset)
+      reset_done <= 1'b1;
   end
+`endif
 
 endmodule
