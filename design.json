@@ -69,12 +69,12 @@
       "+test=backpressure",
       "+test=register_traffic",
       "+test=core_reset",
-      "+test=port_reset",
+      "+test=port_reset+port_reset_stall",
       "+test=reset_transfer",
       "+test=reset_start",
-      "+test=port_reset_stall",
-      "+test=table_fill",
-      "+test=operand_crossbar"
+      "+test=table_fill+operand_crossbar",
+      "+test=core_reset +minimum_reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=port_reset +minimum_reset +verilator+rand+reset+2 +verilator+seed+11"
     ],
     "timescale": "1ns/1ps"
   },

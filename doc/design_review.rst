@@ -56,7 +56,7 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - A write stalled in the pipeline was acknowledged after a register port reset and a new read, and its acknowledge answered the read with stale data.
      - serious
      - A request that falls before its acknowledge completes without one. A new request is taken only when the ``clk`` side is idle, no register bubble is in the pipeline, and the acknowledge is low.
-     - Bench run ``test=port_reset`` (register port reset during a long downstream stall with an access in flight, then a read), and ``model/murphi/regport.m``.
+     - Bench run ``test=port_reset+port_reset_stall`` (register port reset during a long downstream stall with an access in flight, then a read), and ``model/murphi/regport.m``.
    * - R10
      - Container columns of 0.9 L / 32 recomputed from revision B's length move the pins of container 31 by 22.6 um, so revision B no longer abuts the neighboring stages.
      - minor
@@ -96,7 +96,7 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - The plan let a register-port reset clear the handshake while the second half of a table write waited in a stalled pipeline. A read taken after the reset could then find the ``clk`` side idle, and the old bubble could write a half-cleared word and complete the new read with its data.
      - serious
      - Already held by R9: the bubble carries its full address and word, and no new request is taken while a register bubble is in the pipeline. The word is written whole and the read waits for it.
-     - Bench run ``test=port_reset_stall`` (54 trials: exact-match and action-data writes, resets of 4 and 9 ``rp_clk`` cycles, stalls starting 0 to 8 cycles after the slot claim, reads of the same word, another word and the ID register).
+     - Bench run ``test=port_reset+port_reset_stall`` (54 trials: exact-match and action-data writes, resets of 4 and 9 ``rp_clk`` cycles, stalls starting 0 to 8 cycles after the slot claim, reads of the same word, another word and the ID register).
    * - R18
      - With the lane registers held by the stage clock gate, or reloaded in every cycle of a stall, one vector would report its bytes once for each stalled cycle.
      - serious
@@ -106,7 +106,7 @@ The design plan of Strawberry-MAU was reviewed by engineers who had no part in i
      - The hash ``fold(key) ^ fold(seed)`` only adds a constant to the row, so keys that collide in one bank collide in every bank whatever the seeds. A table of three banks could not hold 384 random keys (16 to 25 left over).
      - serious
      - Row bit ``i`` is the parity of the key bits selected by the seed rotated left by ``5i``, and the banks reset to distinct seeds whose rotations are independent in any one, two or three banks (``scripts/hash_seeds.py``).
-     - Bench run ``test=table_fill`` (384 keys in three banks by cuckoo insertion, with the reset seeds and with random seeds, then 384 hits and 64 misses). It fails on the former hash.
+     - Bench run ``test=table_fill+operand_crossbar`` (384 keys in three banks by cuckoo insertion, with the reset seeds and with random seeds, then 384 hits and 64 misses). It fails on the former hash.
    * - R20
      - A table that misses had no defined action-data row, so a miss action reading action data, or copying a container named there, read an unrelated row.
      - minor

@@ -2348,25 +2348,39 @@ package mau_bench;
       model_old = new(32);
     endfunction
 
+    // tests named in one run, joined by '+'
+    function void split_tests(ref string tests [$]);
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == "+") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+    endfunction
+
     task run();
-      initial_reset(test_name == "reset_start");
+      string tests [$];
+      split_tests(tests);
+      initial_reset(test_name == "reset_start" || $test$plusargs("minimum_reset"));
       read_alu_count();
 
-      case (test_name)
-        "workload": test_workload();
-        "tables": test_tables();
-        "chaining": test_chaining();
-        "backpressure": test_backpressure();
-        "register_traffic": test_register_traffic();
-        "core_reset": test_core_reset();
-        "port_reset": test_port_reset();
-        "reset_transfer": test_reset_transfer();
-        "reset_start": test_reset_start();
-        "port_reset_stall": test_port_reset_stall();
-        "table_fill": test_table_fill();
-        "operand_crossbar": test_operand_crossbar();
-        default: error($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (tests[i])
+        case (tests[i])
+          "workload": test_workload();
+          "tables": test_tables();
+          "chaining": test_chaining();
+          "backpressure": test_backpressure();
+          "register_traffic": test_register_traffic();
+          "core_reset": test_core_reset();
+          "port_reset": test_port_reset();
+          "reset_transfer": test_reset_transfer();
+          "reset_start": test_reset_start();
+          "port_reset_stall": test_port_reset_stall();
+          "table_fill": test_table_fill();
+          "operand_crossbar": test_operand_crossbar();
+          default: error($sformatf("unknown test %s", tests[i]));
+        endcase
 
       drain();
       $display("%0d vectors accepted (%0d with two passes), %0d delivered, %0d counter reports, %0d cycles",

@@ -39,7 +39,7 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 * The port registers of `rp_clk` lie up to 34.8 ps from their mean arrival at SS in revision A, against 30 ps; the tree stage trims only `clk`'s latency. Those of `clk` lie within 27.2 ps at every corner.
 * Revision B (run b7, on the route stage's database) reads -19.0 ps setup at SS on 9 endpoints and -3.5 ps hold at FF on 5, and 110 pins over the slew limit at SS; its sign-off run, the variant mau-B of the same configuration, reads the pending rows, and its gate-level runs now pass. Its port registers lie up to 37.6 ps (clk) and 33.5 ps (rp_clk) from their mean at SS, against 30.
 * `make signoff` took 35 minutes on revision A's built flow (run a17), before revision B joined it; B's sign-off run adds about 22 minutes (run b6). From a clean checkout the flow stages add about 2.5 hours a revision: 30 minutes to placement (run a16), 19 for the clock tree, 29 for global routing and 57 to 81 for detailed routing (runs a17 and a18, the latter sharing the machine with run b7), then the ECO stage and finish. In runs a18 and b7 the sign-off command and the project's checks were run step by step (`make signoff-run-A` and the other steps of `make signoff`), since their flow did not run through the ECO stage.
-* Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum). A fourth, a stuck bit in one operand gather group, is caught by the bench run `test=operand_crossbar`.
+* Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum). A fourth, a stuck bit in one operand gather group, is caught by the bench run `test=table_fill+operand_crossbar`.
 * An RTL simulation started from random register values (Verilator's `+verilator+rand+reset+2`, seeds 5 and 11 of 16 tried) stops at the assertion in `rtl/mau_scoreboard.sv` (a claimed bubble slot never meets a return) within 2 ns, before any reset has reached the scoreboard: the assertion is guarded only by the logic reset being low, which it is before the reset synchronizer has filled. Sign-off's RTL runs start from zero and are not affected; the netlists carry no assertion. A guard on a reset having been seen is an RTL change, left for a reason that needs it.
 * The bench judged outputs from the third clock edge after the reset's fall until commit 6a01790, two edges before the logic reset acts. From random start values, revision B's final netlist of run b6 and the RTL (seeds 1 and 2) then reported valid lanes in cycle 3. It now judges from the sixth edge; this was found on the gate-level run `test=reset_start` of run b6.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
