@@ -74,9 +74,10 @@ $(flow_stamps)/synth.done: FORCE
 endif
 
 # The layout follows the netlist's content, so an RTL change that leaves the netlist as it
-# was (an assertion or a comment) reruns synthesis and nothing after it.
+# was (an assertion or a comment) reruns synthesis and nothing after it. The written SDC's
+# derates come out in either order from one synthesis to the next, so its lines are sorted.
 $(flow_stamps)/netlist.done: $(flow_stamps)/synth.done
-	@sha256sum $(flow_results)/1_synth.v $(flow_results)/1_synth.sdc > $@.new
+	@{ sha256sum < $(flow_results)/1_synth.v; sort $(flow_results)/1_synth.sdc | sha256sum; } > $@.new
 	@if cmp -s $@.new $@.sum && [ -f $@ ]; then rm $@.new; else mv $@.new $@.sum; touch $@; fi
 
 $(flow_stamps)/floorplan.done: $(flow_stamps)/floorplan.inputs $(flow_stamps)/netlist.done
