@@ -1,11 +1,8 @@
 # ECO stage on the routed layout, second session: repairs
 # Reads the route stage's filled database and the parasitics that the first session
-# (flow/eco_extract.tcl) extracted from it, and
-#  1. repairs slew, capacitance, setup and hold on those parasitics;
-#  2. finds every net whose cells were added, resized, moved or rewired, and every net under
-#     a marker that the detailed router left, and removes their wires.
-# The third session (flow/eco_route.tcl) routes those nets again, places fill, writes the
-# ECO database (5_4_eco.odb) and extracts it once more.
+# (flow/eco_extract.tcl) extracted from it, repairs slew, capacitance, setup and hold on
+# them, and removes the wires of the nets that the repairs changed. The third session
+# (flow/eco_route.tcl) routes those nets again.
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_3_fillcell.odb
@@ -18,11 +15,14 @@ eco_read_spef routed
 
 remove_fillers
 
-# Placement and connections before the repairs, to find what they change. Besides adding
-# and resizing cells, the resizer swaps the pins of commutative inputs, which moves a net to
+# Placement and connections before the repairs, to find what they change. A cell keeps its
+# wires when only its threshold voltage changed: the kit's R, L and SL cells share every
+# pin and obstruction shape and differ only in their implant layers. Besides adding and
+# resizing cells, the resizer swaps the pins of commutative inputs, which moves a net to
 # another pin of the same cell.
-proc eco_cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc eco_footprint {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} name
+  return [list $name [$inst getLocation] [$inst getOrient]]
 }
 proc eco_net_pins {net} {
   set pins {}
@@ -32,8 +32,10 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 array set was_at {}
+array set was_master {}
 foreach inst [$block getInsts] {
-  set was_at([$inst getName]) [eco_cell_state $inst]
+  set was_at([$inst getName]) [eco_footprint $inst]
+  set was_master([$inst getName]) [[$inst getMaster] getName]
 }
 array set had_pins {}
 foreach net [$block getNets] {
@@ -54,19 +56,24 @@ estimate_parasitics -global_routing
 eco_read_spef routed
 
 # Sign-off extracts the same layout again, so hold keeps a margin of 5 ps here rather than
-# the 15 ps that the earlier stages keep against estimated wires.
+# the 15 ps that the earlier stages keep against estimated wires. The nets that are routed
+# again come back longer than their global routes, and run b7's extraction after its ECO
+# had four pins up to 9.4 ps over the 320 ps slew limit, so slew and capacitance are
+# repaired to 5% inside the Liberty limits that sign-off applies.
 set ::env(HOLD_SLACK_MARGIN) 5
+set ::env(SLEW_MARGIN) 5
+set ::env(CAP_MARGIN) 5
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Cells that the repairs left alone are locked, so that legalization moves only new and
+# Cells with their old footprint are locked, so that legalization moves only new and
 # resized cells.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists was_at($name)] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex $was_at($name) 0] eq [[$inst getMaster] getName]} {
+      && $was_at($name) eq [eco_footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -76,19 +83,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net of a new, resized or moved cell, and every net under a marker, loses its
-# wires and is routed again.
+# changed cells and nets
 set reroute $marker_nets
 set changed_cells 0
-set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} continue
-  if {[info exists was_at($name)] && $was_at($name) eq [eco_cell_state $inst]} {
-    continue
-  }
+  if {[info exists was_at($name)] && $was_at($name) eq [eco_footprint $inst]} continue
   incr changed_cells
-  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -96,61 +98,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# Neighbours of the changed cells
-# Routing only the nets of the changed cells stopped in each of three attempts on run a17
-# with DRT-1231 (a pin without an access point) on the scan-enable pin of an untouched
-# flop, each time another one, beside a cell that the repairs had added or moved. The
-# nets of every cell within two sites of a changed cell, in its row and the rows above and
-# below, therefore lose their wires too.
-set site_width [ord::microns_to_dbu 0.054]
-set row_height [ord::microns_to_dbu 0.27]
-set bin_width [ord::microns_to_dbu 2.0]
-array set cells_in_bin {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-    lappend cells_in_bin($row,$bin) $inst
-  }
-}
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - 2 * $site_width}]
-  set x1 [expr {[$box xMax] + 2 * $site_width}]
-  set row [expr {[$box yMin] / $row_height}]
-  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
-    for {set bin [expr {$x0 / $bin_width}]} {$bin <= $x1 / $bin_width} {incr bin} {
-      if {![info exists cells_in_bin($r,$bin)]} continue
-      foreach other $cells_in_bin($r,$bin) {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set neighbour_nets 0
-dict for {name other} $neighbours {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $reroute [$net getName]]} {
-      dict set reroute [$net getName] $net
-      incr neighbour_nets
-    }
-  }
-}
-puts "eco: [dict size $neighbours] cells beside changed cells, $neighbour_nets more nets on them"
 set rewired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $reroute $name]} continue
   if {![info exists had_pins($name)] || $had_pins($name) ne [eco_net_pins $net]} {
-    dict set reroute $name $net
-    incr rewired
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: the repairs changed the pins of clock net $name"
+    }
+    if {![dict exists $reroute $name]} {
+      dict set reroute $name $net
+      incr rewired
+    }
   }
 }
 set removed 0
@@ -159,10 +118,31 @@ foreach name [array names was_at] {
     incr removed
   }
 }
-puts "eco: $changed_cells cells added, resized or moved, $removed removed, $rewired more nets\
-  with changed pins; [dict size $reroute] nets to route again"
 
-puts "eco: nets to route again: [lrange [dict keys $reroute] 0 49]"
+# The clock nets keep their drivers and loads: the SRAMs' clock pins are 20 ps ahead of
+# the registers, and hold repair would otherwise read a different lead than the tree built.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists was_master($name)] && $was_master($name) eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      error "eco: the repairs changed [$inst getName], which drives clock net [$net getName]"
+    }
+  }
+}
+
+set seam_nets 0
+dict for {name net} [eco_seam_nets $block] {
+  if {![dict exists $reroute $name]} {
+    dict set reroute $name $net
+    incr seam_nets
+  }
+}
+puts "eco: $changed_cells cells added, resized or moved, $removed removed, $rewired more nets\
+  with changed pins, $seam_nets more nets cut on their own pins; [dict size $reroute] nets\
+  to route again"
+
 dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -1,5 +1,5 @@
-# Shared by the three sessions of the ECO stage (flow/eco_extract.tcl, flow/eco.tcl,
-# flow/eco_route.tcl).
+# Shared by the sessions of the ECO stage (flow/eco_extract.tcl, flow/eco.tcl,
+# flow/eco_route.tcl, flow/eco_report.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -10,14 +10,16 @@ proc eco_load {odb} {
   set ::clock_tree_built 1
   source $::env(MAU_SDC)
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
 }
 
 # Extraction of the routed layout. OpenRCX rewrites the wires that it reads, and the
 # detailed router found 51 routed nets of a test block broken ('pin not visited') in a
-# database written after extraction, so no session that extracts writes the database
-# before it has extracted.
+# database written after extraction, so no session writes the database after it has
+# extracted. The extraction corner is defined here and nowhere earlier: a database written
+# after define_process_corner in a session under jemalloc cannot be read back (ORD-0054,
+# reproduced on run a18's filled database), and without jemalloc it carries the corner.
 proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
   eco_read_spef $name
@@ -70,5 +72,58 @@ proc eco_marker_nets {report} {
   }
   close $stream
   puts "eco: $markers markers in [file tail $report], on [dict size $nets] signal nets"
+  set ::eco_markers $markers
+  return $nets
+}
+
+# Routed nets with a wire point on a gcell line inside one of their own pins.
+# The detailed router cuts every wire at the edges of its work tiles, which lie on gcell
+# lines, and the cut stays in the database as a path point. A routing run that starts from
+# routed nets builds every tile of its first iterations from those wires and takes each pin
+# that a wire end touches, and it stops with DRT-1231 when none of that pin's access points
+# lies in the tile. Run a18's ECO met this on three scan pins whose wires the route stage
+# had cut on the pin itself, at x = 263.340, 375.060 and 247.380 um.
+proc eco_seam_nets {block} {
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] {
+    set on_x($x) 1
+  }
+  foreach y [$grid getGridY] {
+    set on_y($y) 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    $decoder begin $wire
+    set found 0
+    while {!$found} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      if {![info exists on_x($x)] && ![info exists on_y($y)]} continue
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          dict set nets [$net getName] $net
+          set found 1
+          break
+        }
+      }
+    }
+  }
   return $nets
 }

@@ -39,7 +39,8 @@ flow_inputs_cts := $(flow_root)/flow/layout.mk $(flow_root)/flow/cts_prepare.tcl
 flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow_root)/flow/route_layers.tcl \
 	$(flow_root)/flow/parasitics.tcl
 flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $(flow_root)/flow/eco_extract.tcl \
-	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/route_layers.tcl $(flow_root)/flow/parasitics.tcl \
+	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/eco_report.tcl \
+	$(flow_root)/flow/route_layers.tcl $(flow_root)/flow/parasitics.tcl \
 	$(flow_root)/constraints/mau.sdc
 flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
 
@@ -96,12 +97,13 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 	touch $@
 
 # The ECO stage repairs timing on the extracted routed layout and routes again what the
-# repairs changed and what the detailed router left, in three sessions: extraction
-# (flow/eco_extract.tcl), repairs (flow/eco.tcl) and routing (flow/eco_route.tcl). It reads
-# the route stage's filled database (5_3_fillcell.odb) and writes 5_4_eco.odb, which then
-# replaces 5_route.odb, the database that the finish stage reads.
-# Only the routing session runs with jemalloc: the repair session's database, written under
-# it, could not be read back in three runs of run a17 (ORD-0054), and without it it could.
+# repairs changed and what the detailed router left, in four sessions: extraction
+# (flow/eco_extract.tcl), repairs (flow/eco.tcl), routing (flow/eco_route.tcl) and the
+# extraction of the result (flow/eco_report.tcl). It reads the route stage's filled
+# database (5_3_fillcell.odb) and writes 5_4_eco.odb, which then replaces 5_route.odb, the
+# database that the finish stage reads.
+# Only the routing session runs with jemalloc. The last session reads its database back
+# without it, as the finish stage does.
 flow_eco_orfs = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs))
 
 $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
@@ -109,7 +111,7 @@ $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	LD_PRELOAD=$(flow_jemalloc) $(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
-	test -f $(flow_results)/5_4_eco.odb
+	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report run
 	cp $(flow_results)/5_4_eco.odb $(flow_results)/5_route.odb
 	touch $@
 
