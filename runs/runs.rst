@@ -30,6 +30,7 @@ a17    dd28beb     f9a295d  sign-off  -144.2       -13.1       +2.2       0     
 b6     dd28beb     f9a295d  sign-off  -190.5       -10.4       -1.8       0         0 (iter. 9)   13,707
 a18    f18a814     f9a295d  sign-off  -8.7         -0.015      -4.7       0         0 (iter. 8)   13,788
 b7     f18a814     f9a295d  sign-off  -19.0        -0.100      -3.5       0         0 (iter. 7)   13,750
+a19    aebd2fc     f9a295d  ECO       +10.2        0.0         +1.0       not run   0 (iter. 6)   not measured
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
@@ -55,4 +56,5 @@ Records
 * a15: the routing demand in the middle of the band, placement trials, and a run stopped in global routing, ``a15_routing_demand.rst``
 * a17 and b6: clock rules changed, both revisions routed clean, the first whole sign-off run on a clean route, and the ECO stage as tried, ``a17_clean_route.rst``
 * a18 and b7: estimated wires matched to extraction, both revisions routed, the ECO stage in the chain, ``a18_wire_correlation.rst``
+* a19: the ECO stage through on a copy of run a18's routed database, with the causes of run a18's DRT-1231 stops and run b7's unreadable database, ``a19_eco_stage.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.
