@@ -1,8 +1,8 @@
 FLOW_REVISION ?= A
 FLOW_THREADS ?= 7
 # Both revisions run side by side, 7 threads each, on the 15 cores of the build machine.
-# The detailed router's memory grows with its threads: at 14 threads it peaked at 25.5 GB
-# (revision A, run a18), so two routers at 14 would not fit in 48 GB.
+# The detailed router's memory hardly follows its threads (20 GB at 14 threads and at 7,
+# runs a18 and a19), so two routers side by side need about 44 GB and the machine's swap.
 FLOW_ROUTE_THREADS ?= 7
 flow_threads_route = $(FLOW_ROUTE_THREADS)
 flow_threads_eco = $(FLOW_ROUTE_THREADS)
