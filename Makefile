@@ -8,7 +8,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/mau.toml
 PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
 
-.PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-flows signoff-xprop signoff-pins
+.PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-synth signoff-xprop signoff-pins
 
 help:
 	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | views | views-compare"
@@ -68,64 +68,71 @@ build/signoff/mau-B.toml: $(SIGNOFF_CONFIG)
 	  -e 's|"signoff/power_A.toml"|"signoff/power_B.toml"|' \
 	  -e '/^include = /a name = "mau-B"' \
 	  -e 's|build/flow/A/results/asap7/mau/base/6_final|build/flow/B/results/asap7/mau/base/6_final|' $< > $@
-signoff_steps = signoff-flows \
-	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-run-$(revision)) \
+# Steps joined by '+' run side by side, each with its own log and verdict row: both
+# revisions' flows after revision A's synthesis, which both lay out, and both sign-off runs.
+signoff_revision_group = $(subst $(eval) ,+,$(foreach revision,$(SIGNOFF_REVISIONS),$(1)-$(revision)))
+signoff_steps = signoff-synth $(call signoff_revision_group,signoff-flow) $(call signoff_revision_group,signoff-run) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-scan-$(revision)) \
 	signoff-xprop \
 	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-utilization-$(revision) signoff-skew-$(revision) \
 	  signoff-vt-$(revision) signoff-floorplan-$(revision)) \
 	signoff-pins
 
+# The machine's memory in use is sampled every 10 s, since the largest single process
+# does not show two routers side by side.
 signoff:
 	@mkdir -p $(SIGNOFF_WORK)
 	@rm -f $(SIGNOFF_WORK)/verdicts.txt
-	@/usr/bin/time -v -o build/signoff/make_signoff.time $(MAKE) --no-print-directory signoff-steps; \
+	@{ while sleep 10; do awk '/MemTotal/ {t = $$2} /MemAvailable/ {a = $$2} END {print int((t - a) / 1024)}' /proc/meminfo; done \
+	    > $(SIGNOFF_WORK)/memory.txt & } ; sampler=$$!; \
+	  /usr/bin/time -v -o build/signoff/make_signoff.time $(MAKE) --no-print-directory signoff-steps; \
 	  status=$$?; \
+	  kill $$sampler; \
 	  echo; \
 	  sed -n -e 's/^\s*Elapsed (wall clock) time (h:mm:ss or m:ss): /wall time: /p' \
 	    -e 's/^\s*Maximum resident set size (kbytes): \(.*\)/peak memory: \1 kB (largest single process)/p' \
 	    build/signoff/make_signoff.time; \
+	  echo "peak memory in use: $$(sort -n $(SIGNOFF_WORK)/memory.txt | tail -1) MB (machine, sampled every 10 s)"; \
 	  printf '%-24s %-8s %9s %9s  %s\n' step verdict seconds "peak MB" summary; \
 	  cat $(SIGNOFF_WORK)/verdicts.txt; \
 	  exit $$status
 
 signoff-steps:
 	@failed=0; stop=""; \
-	for step in $(signoff_steps); do \
-	  log=$(SIGNOFF_WORK)/$$step.log; \
+	for group in $(signoff_steps); do \
+	  steps=$$(echo $$group | tr + ' '); \
 	  if [ -n "$$stop" ]; then \
-	    printf '%-24s %-8s %9s %9s  %s\n' $$step "NOT RUN" - - "$$stop" >> $(SIGNOFF_WORK)/verdicts.txt; \
+	    for step in $$steps; do \
+	      printf '%-24s %-8s %9s %9s  %s\n' $$step "NOT RUN" - - "$$stop" >> $(SIGNOFF_WORK)/verdicts.txt; \
+	    done; \
 	    continue; \
 	  fi; \
-	  echo "signoff: $$step, log in $$log"; \
-	  if /usr/bin/time -f "%e %M" -o $(SIGNOFF_WORK)/$$step.time $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
-	    verdict=PASS; \
-	  else \
-	    verdict=FAIL; failed=1; \
-	  fi; \
-	  summary=$$(grep -E '^(SIGNOFF [A-Z]+|[a-z_ -]+: (PASS|FAIL))' $$log | tail -1); \
-	  [ -n "$$summary" ] || summary=$$(grep -v '^\s*$$' $$log | tail -1); \
-	  case "$$summary" in "SIGNOFF "*) verdict=$$(echo "$$summary" | sed 's/^SIGNOFF \([A-Z]*\).*/\1/');; esac; \
-	  case $$step in signoff-flow*) [ $$verdict = PASS ] || stop="$$step failed";; esac; \
-	  read seconds kilobytes < <(tail -1 $(SIGNOFF_WORK)/$$step.time); \
-	  printf '%-24s %-8s %9.0f %9.0f  %s\n' $$step $$verdict $$seconds $$((kilobytes / 1024)) "$$summary" \
-	    >> $(SIGNOFF_WORK)/verdicts.txt; \
+	  pids=""; \
+	  for step in $$steps; do \
+	    log=$(SIGNOFF_WORK)/$$step.log; \
+	    echo "signoff: $$step, log in $$log"; \
+	    { if /usr/bin/time -f "%e %M" -o $(SIGNOFF_WORK)/$$step.time $(MAKE) --no-print-directory $$step > $$log 2>&1; \
+	      then echo PASS; else echo FAIL; fi > $(SIGNOFF_WORK)/$$step.status; } & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  wait $$pids; \
+	  for step in $$steps; do \
+	    log=$(SIGNOFF_WORK)/$$step.log; \
+	    verdict=$$(cat $(SIGNOFF_WORK)/$$step.status); \
+	    [ $$verdict = PASS ] || failed=1; \
+	    summary=$$(grep -E '^(SIGNOFF [A-Z]+|[a-z_ -]+: (PASS|FAIL))' $$log | tail -1); \
+	    [ -n "$$summary" ] || summary=$$(grep -v '^\s*$$' $$log | tail -1); \
+	    case "$$summary" in "SIGNOFF "*) verdict=$$(echo "$$summary" | sed 's/^SIGNOFF \([A-Z]*\).*/\1/');; esac; \
+	    case $$step in signoff-synth|signoff-flow*) [ $$verdict = PASS ] || stop="$$step failed";; esac; \
+	    read seconds kilobytes < <(tail -1 $(SIGNOFF_WORK)/$$step.time); \
+	    printf '%-24s %-8s %9.0f %9.0f  %s\n' $$step $$verdict $$seconds $$((kilobytes / 1024)) "$$summary" \
+	      >> $(SIGNOFF_WORK)/verdicts.txt; \
+	  done; \
 	done; \
 	exit $$failed
 
-# The revisions' flows run side by side after revision A's synthesis, which both lay out.
-# Each writes its own log beside the step's.
-signoff-flows:
+signoff-synth:
 	$(MAKE) --no-print-directory FLOW_REVISION=A synth
-	@pids=""; for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-flow-$$revision > $(SIGNOFF_WORK)/signoff-flow-$$revision.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  echo "flow $$revision: $$(tail -1 $(SIGNOFF_WORK)/signoff-flow-$$revision.log)"; \
-	done; \
-	[ $$failed = 0 ] && echo "flows: PASS" || { echo "flows: FAIL"; exit 1; }
 
 signoff-flow-%:
 	$(MAKE) --no-print-directory FLOW_REVISION=$* gds
