@@ -50,10 +50,12 @@ flow_stages := synth floorplan place cts route eco finish
 
 # A stage's stamp is rewritten only when the content of its inputs or the settings change,
 # so touching a file reruns nothing and a changed script reruns its stage and the later ones.
+# Both revisions' flows read revision A's synthesis stamp, so each writes its own
+# temporary file.
 $(flow_stamps)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(flow_inputs_$*); echo "$(FLOW_THREADS)$(if $(flow_threads_$*), $(flow_threads_$*)) $(flow_dont_use_synth)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(flow_inputs_$*); echo "$(FLOW_THREADS)$(if $(flow_threads_$*), $(flow_threads_$*)) $(flow_dont_use_synth)"; } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 ifeq ($(FLOW_REVISION),A)
 $(flow_stamps)/synth.done: $(flow_stamps)/synth.inputs
