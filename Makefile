@@ -8,10 +8,10 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/mau.toml
 PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
 
-.PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-synth signoff-xprop signoff-pins
+.PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-synth signoff-xprop signoff-pins integration-report
 
 help:
-	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | views | views-compare"
+	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | views | views-compare | integration-report"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module mau \
@@ -245,3 +245,16 @@ views-compare-revision:
 	  $(views_env) CORNER=$$corner SIDE=view sta -no_init -no_splash -exit scripts/views_compare.tcl \
 	    > $(views_work)/compare_view_$$corner.log 2>&1 || { tail -5 $(views_work)/compare_view_$$corner.log; exit 1; }; \
 	done
+
+# integration figures
+# doc/integration_figures.rst is written from both revisions' final databases and sign-off's
+# reports, and names the runs given in RUN. Each corner is timed in a session of its own,
+# two sessions at a time. A missing report or a figure that cannot be taken fails the target,
+# after the document has been written with the gap stated.
+INTEGRATION_JOBS ?= 2
+INTEGRATION_THREADS ?= 1
+integration-report:
+	@test -n "$(RUN)" || { echo 'integration-report: name the runs, as in make integration-report RUN="a20 and b8"'; exit 1; }
+	RUN="$(RUN)" OUT=doc/integration_figures.rst WORK=build/integration JOBS=$(INTEGRATION_JOBS) THREADS=$(INTEGRATION_THREADS) \
+	  /usr/bin/python3 scripts/integration_report.py
+	/usr/bin/python3 -m docutils --halt=warning doc/integration.rst > /dev/null
