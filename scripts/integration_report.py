@@ -370,6 +370,7 @@ def main():
     lines += heading("Power and static drop")
     rows = []
     verdict_rows = []
+    notes = []
     for revision in REVISIONS:
         report, reason = signoff_report(revision)
         if reason:
@@ -392,6 +393,8 @@ def main():
                          f"{figures['macro_power_mw']:.1f}, {figures['clock_power_mw']:.1f}, {figures['leakage_power_mw']:.2f}",
                          f"{current:.0f} at {volts:.2f} V", f"{current / int(bumps.group(1)):.1f} ({bumps.group(1)} bumps)",
                          f"{64 * figures['power_mw'] / 1000:.2f}", drop_text + " E"])
+            for check in ("power", "ir"):
+                notes += [f"* Revision {revision}, {check}: {note}" for note in report["checks"][check]["notes"]]
         if report:
             statuses = [f"{name} {check['status']}" for name, check in report["checks"].items()
                         if name in ("slack", "clocks", "electrical", "power", "ir", "grid", "routing", "drc", "lvs")]
@@ -400,6 +403,8 @@ def main():
                                  ", ".join(not_run) if not_run else "none"])
     lines += table(["revision", "power (mW)", "SRAMs, clock, leakage (mW)", "current (mA)", "mean per VDD bump (mA)",
                     "64 instances (W)", "static drop"], rows, [7, 20, 11, 10, 10, 8, 34])
+    if notes:
+        lines += ["Sign-off's notes on these figures:", ""] + notes + [""]
     if verdict_rows:
         lines += ["Sign-off's own verdicts in the same reports:", ""]
         lines += table(["revision", "report", "verdict", "checks", "not run"], verdict_rows, [8, 20, 8, 36, 28])
