@@ -1,10 +1,150 @@
 Strawberry-MAU integration notes
 ================================
 
-Strawberry-MAU is handed to chip integration as a set of views of each revision. ``make views`` writes them from the revision's final database, the finish stage's ``6_final.odb``, into ``build/views/A`` and ``build/views/B``. Every file name carries the revision, and the timing views also the corner. No view is committed, and a view that cannot be written fails the target.
+Strawberry-MAU is one match-action stage of the switch pipeline, a hard block of about 100,000 placed cells and 21 SRAM macros in ASAP7 at 1.0 GHz. The chip holds 64 instances, four pipelines of 16 stages. The stages of a pipeline are stacked in a column, so that each stage takes the header vector on its south edge from the stage below and hands it on its north edge to the stage above. The register port, scan and clocks enter on the west edge, and the counter lanes leave on the east edge towards the stateful column.
+
+The block ships in two revisions of one netlist. Revision B moves the east edge west by 5% of revision A's length to make room for a larger stateful column, and keeps every north, south and west pin where revision A has it. The function and the behaviour at the ports are given in the Strawberry-MAU interface specification, and the implementation in the Strawberry-MAU specification.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 18 18
+
+   * - revision
+     - die (um)
+     - core (um)
+     - die area (um2)
+     - core area (um2)
+   * - A
+     - 560 x 118.26
+     - 557.82 x 116.10, from (1.08, 1.08)
+     - 66,226
+     - 64,763
+   * - B
+     - 532 x 118.26
+     - 529.794 x 116.10, from (1.08, 1.08)
+     - 62,914
+     - 61,509
+
+The outline is set in ``flow/layout.mk`` from revision A's length. The height is 438 rows of 0.27 um, and the core lies four rows inside the die on every side. Revision A has had this outline since commit d778a45. Earlier runs, a18 and b7 among them, were laid out on 560 x 112.32 um and 532 x 112.32 um. The origin of each instance is the lower left corner of its die, and every instance is placed in orientation R0, because the bit order of the header pins and the stacking rely on it.
+
+Pins
+----
+
+Signal pins sit on the die edge, on M7 on the north and south edges and on M4 on the west and east edges. The flow places them by ``flow/pins.tcl`` at revision A's coordinates in both revisions, except that the east pins follow the east edge at unchanged heights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M7
+     - 514
+     - ``hv_out_data[511:0]``, ``hv_out_valid``, ``hv_out_ready``
+   * - south
+     - M7
+     - 514
+     - ``hv_in_data[511:0]``, ``hv_in_valid``, ``hv_in_ready``
+   * - west
+     - M4
+     - 120
+     - ``clk``, ``rst_n``, ``rp_clk``, the register port, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - east
+     - M4
+     - 62
+     - ``cnt0_valid``, ``cnt0_index``, ``cnt0_bytes``, and the same of lane 1
+
+North and south edges
+~~~~~~~~~~~~~~~~~~~~~
+
+Container ``c`` owns a column of the length that is 0.9 x 0.95 x 560 / 32 = 14.9625 um wide and starts at x = 14.9625 ``c`` um. Bit ``i`` of the container is placed at (``c`` + 0.5) x 14.9625 + (``i`` - 7.5) x 0.448 um and moved to the nearest M7 track (0.064 um pitch from x = 0.016 um). Bits are therefore numbered from west to east, 0.448 um apart within a container, from ``hv_in_data[0]`` at x = 4.112 um to ``hv_in_data[511]`` at x = 474.704 um. Every pin of the header vector lies west of 475 um, inside the west 90% of revision B's edge as well as revision A's.
+
+``hv_out_data[b]`` on the north edge stands at exactly the x of ``hv_in_data[b]`` on the south edge. ``hv_in_valid`` and ``hv_out_valid`` stand at x = 267.344 um, and ``hv_in_ready`` and ``hv_out_ready`` at x = 271.312 um, on either side of the column boundary at 269.325 um, where a pair of M7 power straps runs.
+
+A stage is stacked on another by placing it 118.26 um higher at the same x. The pins of the two stages then meet at the shared edge: each ``hv_out_data[b]`` on ``hv_in_data[b]`` of the stage above, ``hv_out_valid`` on ``hv_in_valid``, and ``hv_out_ready`` of the lower stage on ``hv_in_ready`` of the upper one. Because both revisions keep these pins at revision A's coordinates, revisions A and B can be stacked in any order with their west edges aligned.
+
+West and east edges
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge, at y = 59.148 um, with ``rst_n`` 1.152 um above it and ``rp_clk`` 1.152 um below it. The other west pins run downwards from y = 56.844 um at a pitch of 0.384 um in this order: ``rp_rst_n``, ``rp_req``, ``rp_write``, ``rp_addr[15]`` to ``rp_addr[0]``, ``rp_wdata[31]`` to ``rp_wdata[0]``, ``rp_ack``, ``rp_rdata[31]`` to ``rp_rdata[0]``, ``scan_en``, ``scan_in[0]`` to ``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``, the last at y = 12.300 um.
+
+The counter lanes run downwards from y = 67.148 um at the same pitch: ``cnt0_valid``, ``cnt0_index[15]`` to ``cnt0_index[0]``, ``cnt0_bytes[13]`` to ``cnt0_bytes[0]``, then lane 1 in the same order, the last at y = 43.724 um. They lie below the macro row in both revisions, at x = 560 um in revision A and x = 532 um in revision B.
+
+Pin comparison
+~~~~~~~~~~~~~~
+
+``make check-pins CHECK_STAGE=6_final`` reads both revisions' final databases with ``scripts/pin_compare.tcl``. North, south and west pins must match in layer and shape, and east pins in layer, height and order. Its counts are given in section Figures of the final layouts, for the runs named there.
+
+Clocks
+------
+
+``clk`` runs the pipeline, the scoreboard, the configuration and the SRAMs at 1.0 GHz in functional mode, and at 100 MHz in scan shift. ``rp_clk`` runs the register port at 100 MHz and is asynchronous to ``clk``. Both enter on the west edge on M4, ``clk`` at mid-height and ``rp_clk`` beside it.
+
+Inside the block ``clk`` runs along a spine of BUFx24 buffers to the middle of the length, where it splits twice into four regions of about 140 um, each with taps for the register clock gates and for the SRAM clock gates. The tree below the taps is built by the flow and trimmed so that the registers on port paths lie within 30 ps of the mean arrival at every corner (the Strawberry-MAU specification, section Clock distribution). ``rp_clk`` drives a tree of its own, trimmed in the same way.
+
+The port budgets in ``constraints/mau.sdc`` count from the mean clock arrival at the block's registers. Each port delay refers to the register nearest that mean, so the 400 ps and 450 ps given to the outside of the clk ports, and the 4.0 ns of the register port, assume that the registers on the other side of the port are clocked at the same mean. The top-level trees must therefore balance each instance's ``clk`` pin against its neighbours by the block's mean insertion delay, not by the pin alone:
+
+* Instances of one revision have the same insertion delay, so their ``clk`` pins must be reached at the same time.
+* Between a revision A and a revision B instance, the pin arrivals must differ by the difference of their mean insertion delays.
+* The stateful column, which takes the counter lanes, and the register port master, on ``rp_clk``, are balanced against the same means.
+
+Any skew that remains between the mean arrivals of two neighbours comes out of the outside budget of the ports between them. The mean insertion delay, its range over the registers and the SRAM clock pins at each corner are given in section Figures of the final layouts. ``make check-skew CHECK_REVISION=A CHECK_CTS=6_final`` prints the same arrivals with the distance of the port registers from the mean.
+
+Power
+-----
+
+The block has one supply, ``VDD``, nominally 0.7 V, with ground ``VSS``. Their pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - layer
+     - shape
+     - purpose
+   * - M1, M2
+     - rails on every row
+     - standard cells
+   * - M5
+     - 0.216 um straps at 5.4 um, and the macros' own straps
+     - reach the macros' M4 supply pins
+   * - M6
+     - 0.288 um straps at 10.8 um
+     - join the M5 straps to M7
+   * - M7
+     - two pairs of 0.544 um straps on every column boundary
+     - between the header pin groups
+   * - M8, M9
+     - 2 um straps at 6.57 um and 6.4 um
+     - the block's pins, fed from the bumps
+
+The grid assumes the chip's flip-chip bumps over every instance on a grid of 64 um east-west, with the first column at x = 6.68 um, and two rows at y = 29.565 um and y = 88.695 um, a quarter and three quarters of the height. ``VDD`` bumps stand on the even columns of the south row and the odd columns of the north row, and ``VSS`` bumps on the others, so that each net has nine bumps on an instance of either revision. Revision B's easternmost column, at x = 518.68 um, lies partly beyond its east edge. Stacked at 118.26 um, the rows of a pipeline fall every 59.13 um and the alternation of the nets continues from one stage to the next. Sign-off feeds each net at the crossings of its M8 and M9 straps that lie wholly under a 30 um pad, 136 points for ``VDD`` and 140 for ``VSS``, as written into ``signoff/power_A.toml`` and ``signoff/power_B.toml`` by ``scripts/power_sources.tcl``.
+
+The static drop of the block is counted from the bumps and is held to 3% of the supply (21 mV) on each rail, at the power of the workload run's one-pass traffic at full rate, with 3 mW added for each 256x64 SRAM and 6 mW for the instruction memory. The package, the bumps and the chip's own distribution are outside that figure, and their drop adds to it. The top level must therefore provide bumps at this pattern over every instance, aligned to the instance's origin, and keep its own drop within the share of the chip's budget that the block's 3% leaves. The power, current and drop are given in section Figures of the final layouts, for the runs named there.
+
+Resets and the register port
+----------------------------
+
+Both resets are active low and asynchronous at the port. Each instance synchronizes them itself, so the top level needs no timing of the reset trees against the clocks. Their paths inside the block are bounded to 1 ns from the pin to the first synchronizer stage. The minimum lengths and what each reset clears are given in the Strawberry-MAU interface specification, section Resets:
+
+* ``rst_n`` must be held low for at least 4 ``clk`` cycles (section Core reset).
+* ``rp_rst_n`` must be held low for at least 4 ``rp_clk`` cycles (section Register port reset).
+* At power-up both must be asserted together and overlap for at least 4 ``clk`` cycles, because only the two together clear a register request that the ``clk`` side has taken.
+
+Instances released by one edge of ``rst_n`` can leave reset in different ``clk`` cycles. The header links need no alignment for this, since a stage in reset holds ``hv_in_ready`` and ``hv_out_valid`` low, and a sender drives valid only after the receiver's ready.
+
+The register port is a four-phase request and acknowledge on ``rp_clk``, with one access at a time. The master holds ``rp_write``, ``rp_addr`` and ``rp_wdata`` with ``rp_req`` until ``rp_ack`` rises, and waits for ``rp_ack`` to fall before the next request. Its timing, the accesses and what happens when requests meet a reset or traffic are given in the interface specification, sections Register port and Requests that meet. In scan shift both clocks run at 100 MHz and every clock gate is open (section Scan).
 
 Views
 -----
+
+Strawberry-MAU is handed to chip integration as a set of views of each revision. ``make views`` writes them from the revision's final database, the finish stage's ``6_final.odb``, into ``build/views/A`` and ``build/views/B``. Every file name carries the revision, and the timing views also the corner. No view is committed, and a view that cannot be written fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +168,7 @@ Views
      - the block's constraints of each mode, as read on the extracted layout at SS, with port delays referred to the register nearest the mean clock arrival
 
 Timing model
-------------
+~~~~~~~~~~~~
 
 Each corner's model is written by OpenSTA's ``write_timing_model`` in a session that has only that corner's libraries loaded, on the extracted layout, in mode ``func``. Its constraints are those of the block without ``set_driving_cell``, because the tool counts an input's driving cell into every arc from it, the clock port's included. Inputs carry setup and hold checks against the clock port, and outputs carry clock-to-output delays over the output load. Every arc includes the block's clock insertion delay, so the top level sees the block's registers as they are clocked inside it. There is no model of mode ``shift``.
 
@@ -60,3 +200,24 @@ The model differs from flat timing of the same layout in three known ways. The t
      - revision B, SS, ``rst_n``
 
 With the derates left out of both sessions (revision B at SS), the model's input checks matched flat timing to 0.1 ps, and the hold of its outputs stayed 15.9 to 30.1 ps optimistic. A top level that times the block by its model should therefore keep at least the figures above as margin on the block's input paths and on the hold of its output paths, or time those paths flat with the block's netlist and parasitics. The reset bounds are held by the block's own sign-off and do not carry over to the model.
+
+Figures of the final layouts
+----------------------------
+
+``make integration-report RUN="..."`` writes the figures below from both revisions' final databases (``6_final.odb`` with its ``6_final.spef``) and from sign-off's reports, and names the runs given in ``RUN``. Timing is flat, in mode ``func``, under ``constraints/mau.sdc`` with the flow's libraries of each corner, one corner in each session. Setup is taken at SS and hold at FF, with one path for each endpoint. The data delay counts from the launch register's clock pin, or from the input port, and the clock skew is the capture clock's arrival less the launch clock's. The last column splits the data delay into the cells, the wire with its routed length and the SRAM's clock to output, and names the skew where it takes more than 10 ps from a setup path or adds to a hold check. A block's share is the period less the outside budget and the setup uncertainty, counted from the mean clock arrival. The resets are held to their 1 ns bound instead, and have no hold check. Power, current and drop are quoted from sign-off's report of the same database. A report that is missing, partial or of another database gives no figure, and the target then fails after naming it. It fails in the same way when a database's outline differs from the flow's settings, since the pins and bumps of these notes would not apply to it.
+
+The SRAM views are typical only, so every timing figure of a path that starts, ends or passes at an SRAM is an estimate and is marked E. The power and the drop are estimates for the same reason, since the SRAMs' power is that of their Liberty views with the specification's allowance added.
+
+.. include:: integration_figures.rst
+
+What was not checked
+--------------------
+
+These notes rest on the block's own sign-off. The following was not checked at the block level and is left to the top level:
+
+* Timing of stacked instances together, and the top-level clock trees that balance them.
+* Drop in the package, the bumps and the chip's distribution, dynamic drop, and electromigration of the grid.
+* Scan shift through several instances. Sign-off times mode ``shift`` of one block, and the tables above give mode ``func`` only.
+* The difference between the flow's final SPEF, which the tables use, and sign-off's own extraction. On run b7 the worst setup and hold slacks of the two agreed to 0.1 ps.
+
+Every figure that rests on the typical-only SRAM views is an estimate: the SRAM clock to output and the SRAM input checks in any path marked E, the power, much of which is the SRAMs' allowance, and the static drop.

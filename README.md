@@ -91,6 +91,7 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make signoff` | for revisions A and B: the flow from a clean checkout to GDS, the whole sign-off run with `--record` (revision B's configuration is generated from revision A's), and the project's own checks, with wall time and peak memory |
 | `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
 | `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
+| `make integration-report RUN="a20 and b8"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
 | `make image` | the layout picture of a database |
 | `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad` | the project's own checks |
 
