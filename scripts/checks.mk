@@ -82,7 +82,7 @@ check-scan:
 	  yosys -q -p "$$(for library in $$libraries; do echo "read_liberty -ignore_miss_func $$library;"; done) \
 	    write_verilog -noattr $(SCAN_WORK)/cells.v"
 	iverilog -g2012 -o $(SCAN_WORK)/scan.vvp -s scan_tb $(scan_netlist) $(SCAN_WORK)/cells.v \
-	  tests/xcheck/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) tests/scan/scan_tb.sv
+	  tests/xcheck/ICGx1_ASAP7_75t_R.v tests/xcheck/ICGx4_ASAP7_75t_R.v $(SRAM_MODELS) tests/scan/scan_tb.sv
 	cd $(SCAN_WORK) && vvp -n scan.vvp | tee scan.log
 	grep -q "^scan: PASS" $(SCAN_WORK)/scan.log
 
