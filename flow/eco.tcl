@@ -67,6 +67,34 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# hold endpoints left
+# repair_timing can leave a hold endpoint that it does not mend (RSZ-0064): in run a20 the
+# scan input of input_buffer.gen_entry[1].data[212] stayed at -1.7 ps after it had inserted
+# seven buffers elsewhere, and sign-off read -6.8 ps there. Each endpoint still inside the
+# margin gets a buffer of its own ahead of the pin, for up to three passes.
+set hold_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    set pin [get_property $path endpoint]
+    dict set pins [get_full_name $pin] $pin
+  }
+  if {[dict size $pins] == 0} break
+  dict for {name pin} $pins {
+    set load [sta::sta_to_db_pin $pin]
+    if {$load eq "NULL"} {
+      puts "eco: hold endpoint $name is a port and keeps its slack"
+      continue
+    }
+    incr hold_buffers
+    lassign [[$load getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+  }
+  puts "eco: hold pass $pass, [dict size $pins] endpoints within the margin, $hold_buffers buffers so far"
+}
+
 # Cells with their old footprint are locked, so that legalization moves only new and
 # resized cells.
 set locked {}

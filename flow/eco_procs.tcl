@@ -37,8 +37,9 @@ proc eco_read_spef {name} {
 }
 
 proc eco_summary {label} {
-  puts [format "eco: %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  puts [format "eco: %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew and %d capacitance violations" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_check_types -max_slew -max_capacitance -violators
 }
 
