@@ -32,7 +32,7 @@ WORK = setting("WORK", "build/integration")
 THREADS = setting("THREADS", "1")
 JOBS = int(setting("JOBS", "2"))
 RESULTS = {revision: setting(f"RESULTS_{revision}", f"build/flow/{revision}/results/asap7/mau/base") for revision in REVISIONS}
-REPORTS = {"A": setting("REPORT_A", "build/signoff/mau/report.json"),
+REPORTS = {"A": setting("REPORT_A", "build/signoff/mau-A/report.json"),
            "B": setting("REPORT_B", "build/signoff/mau-B/report.json")}
 LIMITS = {"A": "signoff/mau.limits.toml", "B": "signoff/mau_b.limits.toml"}
 SRAM_CELLS = ("fakeram_256x64", "fakeram7_64x256")

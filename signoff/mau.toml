@@ -1,4 +1,5 @@
 include = ["signoff/mau.limits.toml", "signoff/power_A.toml"]
+name = "mau-A"
 design = "design.json"
 patience = 4
 
