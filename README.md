@@ -1,47 +1,45 @@
 # Strawberry-MAU
 
-Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, and revision B, which is 5% shorter.
+Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, 560 x 118.26 um, and revision B, whose east edge lies 5% of that length further west.
 
-![Revision A after detailed routing (run a18)](runs/a18_route.png)
+![Revision A after the ECO stage (run a20)](runs/a20_route.png)
 
-The block is **not signed off**. The RTL was frozen at commit c06f844 (see the specification, section RTL freeze). Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). The sign-off run of record is run a18 (scripts of commit f18a814 on run a17's placement): with the repairs after the clock tree seeing the wire capacitance that extraction gives, revision A routes to zero violations and its whole sign-off run is OPEN, everything that fails being listed: setup misses by 8.7 ps on 2 endpoints at SS, hold by 4.7 ps on one scan input at FF, 62 pins exceed the slew limit at SS (21 of them the SRAM clock gates' outputs), and one clock pin has 61.1 ps of slew at TT against 60. The flow's ECO stage, which repairs exactly these on extracted parasitics, is in the chain to GDS but did not run through on either revision (DRT-1231 on A, an unreadable database on B), so both final databases of run a18 and b7 come from the route stage. Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. Runs a20 and b8 (flow scripts of commit 324be4c, ECO stage of commit cad2f3a, on the frozen netlist) take both revisions from the floorplan of the re-derived outline through the ECO stage to GDS with no hand step, and `make signoff` on them passes every check but these: revision A misses setup by 3.9 ps on one endpoint and hold by up to 6.8 ps on two scan inputs, and its `clk` port registers lie up to 31.4 ps from their mean against 30; revision B has 97.2 ps of clock slew at TT on one leaf of six pins against 60, and one pin 1.4 ps over the slew limit at FF. Each stands in `signoff/pending` with its figure and cause. The run record is `runs/a20_new_outline.rst`. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | -8.7 ps at SS after detailed routing, on 2 of 24,245 endpoints, TNS -14.5 ps (sign-off); +167.8 ps at TT; -15.5 ps at global route with the corrected wire estimates (run a17: -144.2 ps extracted against -1.9 ps at global route) | a18, f18a814 |
-| hold | met at FF and SS with 10 ps uncertainty | -4.7 ps at FF on one scan input (`scan_in[6]` to `pipeline.em_data[165]`), +20.8 ps at SS (sign-off) | a18, f18a814 |
-| port-register skew | within 30 ps of the mean arrival at every corner | `clk`: 27.2, 23.5 and 25.6 ps at SS, TT and FF; `rp_clk`: 34.8, 29.0 and 25.6 ps, with routed parasitics (`make check-skew`) | a18, f18a814 |
-| register port `rp_clk` | 10 ns, asynchronous | met after detailed routing (sign-off) | a18, f18a814 |
-| latency, one pass | at most 10 cycles | 9 cycles | bench `test=workload`, c06f844 |
-| latency, two passes | at most 17 cycles | 17 cycles | bench `test=workload`, c06f844 |
-| throughput, no chaining | 999 vectors per 1000 cycles or more | 1000 | bench `test=workload`, c06f844 |
-| throughput, every vector chains | 499 vectors per 1000 cycles or more | 500 | bench `test=workload`, c06f844 |
-| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis; 103,664 placed in the final database, with taps, 692 hold buffers from the tree stage and 1,879 from global routing | a18, f18a814 |
-| utilization, revision A | 42% starting | 44.2% at floorplan, cells, taps and macros over the core (`make check-utilization`) | a18, f18a814 |
-| utilization, revision B | about 47% | 46.5% at floorplan by the same reading | b5, fbea162 |
-| revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged and 62 east pins in order, on the final databases (`make check-pins`) | a17 and b6, dd28beb |
-| SLVT share | at most 32% of cells | 16.1% in the final database | a18, f18a814 |
-| scan | full scan, 16 chains, chain 15 on `rp_clk` | shift simulation passes 64 bits through all 16 chains of the final netlist, longest 737 flops | a18, f18a814 |
-| static IR drop | 3% per rail | 2.80% VDD, 1.96% VSS (sign-off, at the workload's 169.7 mW) | a18, f18a814 |
-| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow at global route (29.5% of the tracks), zero violations after detailed routing iteration 8; sign-off's routing, DRC and LVS items pass | a18, f18a814 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off, 01815bb |
-| mutants | 85% and 70% caught | 30 of 30 and 17 of 20 caught, one proved equivalent; three control survivors that no output shows, listed below | sign-off mutants run, 1c557c4 (not the whole run) |
+Figures are from runs a20 (A) and b8 (B), sign-off after detailed routing and the ECO stage, unless named otherwise.
 
-Slack figures before routing use placement parasitics. SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate.
+| target | specification | revision A (a20) | revision B (b8) |
+|---|---|---|---|
+| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | -3.9 ps on 1 of 24,244 endpoints; +147.5 ps at TT | +20.6 ps; +184.0 ps at TT |
+| hold | met at every corner with 10 ps uncertainty | -6.8 ps at SS, -4.6 ps at FF, on 2 scan inputs | +5.5 ps at FF |
+| clock slew | 60 ps at TT | 52.6 ps | 97.2 ps on 6 pins of one leaf |
+| pin slew and capacitance | Liberty limits at every corner | met | 1 pin at FF, 0.3214 ns against 0.32 |
+| port-register skew | within 30 ps of the mean arrival at every corner | `clk` 31.4 ps at SS; `rp_clk` 18.3 ps (`make check-skew`) | within 22.5 ps |
+| register port `rp_clk` | 10 ns, asynchronous | met | met |
+| latency, one and two passes | at most 10 and 17 cycles | 9 and 17 cycles (bench `test=workload`) | the same netlist |
+| throughput, no chaining and every vector chaining | 999 and 499 vectors per 1000 cycles or more | 1000 and 500 | the same netlist |
+| die area | 65,500 to 66,800 um2 (B: 0.95 times) | 66,226 um2 | 62,914 um2 |
+| utilization at floorplan | 42% (B: 42 / 0.95) | 41.9% (`make check-utilization`) | 44.2% |
+| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis, 103,109 placed | 102,695 placed |
+| revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged, 62 east pins in order (`make check-pins`) | |
+| SLVT share | at most 32% of cells | 16.3% | 15.2% |
+| scan | full scan, 16 chains, chain 15 on `rp_clk` | 64 bits through all 16 chains of the final netlist, longest 737 flops | the same |
+| static IR drop | 3% per rail | 2.86% at 168.0 mW | 2.88% at 168.6 mW |
+| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.5% of tracks), zero violations at iteration 8; routing, DRC and LVS pass | zero overflow (28.4%), zero violations at iteration 8; pass |
+| coverage | 90% of lines and branches | 100% and 100% (CI) | |
+| mutants | 85% and 70% caught | 30 of 30 and 17 of 20 caught, three control survivors that no output shows | |
+
+SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. `make signoff` on the routed runs took 1:16 (finish, GDS, both sign-off runs side by side and the scripts); from the floorplan the stages took 3.3 hours a revision side by side (placement 31 minutes, clock tree 26, global routing 25, detailed routing 78, ECO 36, finish 12), so a clean `make signoff` should take about 4.6 hours. It has not yet been run from a clean checkout.
 
 ## Open items and known weaknesses
 
-* Setup misses by 8.7 ps at SS on 2 endpoints and hold by 4.7 ps at FF on one scan input (run a18, on the route stage's database). Run a17 had read -1.9 ps at global route and -144.2 ps extracted: the signal wires' extracted capacitance was 1.26 times the estimate, so the repairs after the clock tree now see 1.25 times the capacitance and 1.10 times the resistance (`flow/parasitics.tcl`). The resistance factor was not measured.
-* 62 pins exceed the slew limit at SS (6 at TT, 5 at FF). 21 of them are the outputs of the SRAM clock gates: an ICGx1 drives each SRAM's 25 fF clock pin with 384 ps of slew at SS against 320. One clock pin (`output_buffer.ready_registered`) has 61.1 ps of slew at TT against 60.
-* The ECO stage (extraction, repairs on extracted parasitics, routing of the changed nets) is in the chain to GDS, but did not run through in run a18 or b7, so the finish stage of both was run by hand on the route stage's database. On revision A its routing session stopped with DRT-1231 in three attempts, each on a scan pin of an untouched flop (one of them, `pipeline.rs_data[268]`, also in run a17), although the nets of every cell beside a changed one were routed again as well; the session now routes the whole layout again after the first such stop, which has not yet run on the full design. On revision B it routed to zero violations, but the database that its routing session wrote under jemalloc could not be read (ORD-0054), as the repair session's database could not in run a17. Its repairs on extracted parasitics reached, in estimate, +18.5 ps setup and +3.6 ps hold on revision A and +11.0 ps and +5.1 ps on revision B; after B's routing the extraction read -27.2 ps setup and +2.1 ps hold, worse than before the ECO (-19.0 ps), since sizing the SRAM clock gates up clocks the SRAMs about 80 ps earlier. The gates are better sized in the clock-tree stage, before the latency trim.
-* The port registers of `rp_clk` lie up to 34.8 ps from their mean arrival at SS in revision A, against 30 ps; the tree stage trims only `clk`'s latency. Those of `clk` lie within 27.2 ps at every corner.
-* Revision B (run b7, on the route stage's database) reads -19.0 ps setup at SS on 9 endpoints and -3.5 ps hold at FF on 5, and 110 pins over the slew limit at SS; its sign-off run, the variant mau-B of the same configuration, reads the pending rows, and its gate-level runs now pass. Its port registers lie up to 37.6 ps (clk) and 33.5 ps (rp_clk) from their mean at SS, against 30.
-* `make signoff` took 35 minutes on revision A's built flow (run a17), before revision B joined it; B's sign-off run adds about 22 minutes (run b6). From a clean checkout the flow stages add about 2.5 hours a revision: 30 minutes to placement (run a16), 19 for the clock tree, 29 for global routing and 57 to 81 for detailed routing (runs a17 and a18, the latter sharing the machine with run b7), then the ECO stage and finish. In runs a18 and b7 the sign-off command and the project's checks were run step by step (`make signoff-run-A` and the other steps of `make signoff`), since their flow did not run through the ECO stage.
-* Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset (needs a master that breaks the protocol), the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset (needs a reset shorter than its minimum). A fourth, a stuck bit in one operand gather group, is caught by the bench run `test=table_fill+operand_crossbar`.
-* An RTL simulation started from random register values (Verilator's `+verilator+rand+reset+2`, seeds 5 and 11 of 16 tried) stops at the assertion in `rtl/mau_scoreboard.sv` (a claimed bubble slot never meets a return) within 2 ns, before any reset has reached the scoreboard: the assertion is guarded only by the logic reset being low, which it is before the reset synchronizer has filled. Sign-off's RTL runs start from zero and are not affected; the netlists carry no assertion. A guard on a reset having been seen is an RTL change, left for a reason that needs it.
-* The bench judged outputs from the third clock edge after the reset's fall until commit 6a01790, two edges before the logic reset acts. From random start values, revision B's final netlist of run b6 and the RTL (seeds 1 and 2) then reported valid lanes in cycle 3. It now judges from the sixth edge; this was found on the gate-level run `test=reset_start` of run b6.
+* Revision A's setup endpoint and two scan-input hold endpoints moved when the ECO routed their neighbours' nets again; repair_timing could not mend one of them (RSZ-0064). The ECO stage now gives each such hold endpoint a buffer of its own, which has not yet run in a whole ECO. A second ECO round from the first round's database, with the changed nets estimated from placement, read -65 ps and was not taken (run record a20).
+* Revision B's clock leaf under `pipeline.match[2].bank.read_clk` spans about 26 um from a BUFx24 beside its parent; it appeared with the 25 um leaf clusters that fixed revision A's clock slew. Its cause in the tree builder was not found.
+* Revision A's `clk` port registers lie up to 31.4 ps from their mean at SS. A spine with a buffer for each tap and later trim targets at the ends of the length, projected from runs a18 and b7 to 17 to 22 ps, has not been run.
+* The Liberty views are optimistic against flat timing by up to 47.8 ps on input setup, 42.2 ps on input hold and 28.5 ps on output hold (runs a18 and b7; the tool leaves the derates out of the model), which the integration notes give as margins.
+* Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset, the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
 
@@ -61,7 +59,7 @@ Slack figures before routing use placement parasitics. SRAM timing and power res
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which makes every check of the sign-off), OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD and its static timing analyzer `sta` (for `make views-compare`), Yosys with `read_slang`, Verilator, rumur for `make model`, and jemalloc (Debian package `libjemalloc2`) for the route stage, whose detailed router runs with it preloaded. The detailed router peaks at 48.4 GB on revision A, so a machine of 48 GB needs swap space for that stage. `.ci/run` installs the Debian packages that CI uses.
+The project needs these installed tools: `signoff` (the sign-off command, which makes every check of the sign-off), OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD and its static timing analyzer `sta` (for `make views-compare`), Yosys with `read_slang`, Verilator, rumur for `make model`, and jemalloc (Debian package `libjemalloc2`) for the route stage, whose detailed router runs with it preloaded. Each detailed router peaks at about 22 GB, so two side by side need about 44 GB of a 48 GB machine, and swap space is advisable. `.ci/run` installs the Debian packages that CI uses.
 
 ## Commands
 
@@ -69,7 +67,7 @@ The test command, run by CI:
 
     make ci
 
-It runs `signoff run signoff/mau.toml --only lock,design,bench,coverage,mutants`, checks the documents, takes the full design through synthesis with scan, floorplan and placement, runs `signoff run signoff/mau.toml --early` on the placed database, and then the floorplan check (with its two faulty inputs, which it must reject) and the four-state reset check.
+It runs `signoff run signoff/mau.toml --only lock,design,bench,coverage,mutants` (configuration `mau-A`), checks the documents, takes the full design through synthesis with scan, floorplan and placement, runs `signoff run signoff/mau.toml --early` on the placed database, and then the floorplan check (with its two faulty inputs, which it must reject) and the four-state reset check.
 
 CI places revision A in its own work folder, `build/flow/ci`, rebuilt from synthesis on every run, with a faster placement than the release flow's. Synthesis with scan and the floorplan are those of the release flow, and so are the hooks for pins, macros, taps, grid and vector columns. CI differs from the release flow in these settings:
 
@@ -88,7 +86,7 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make bench` | sign-off's lock, design and bench checks |
 | `make model` | the Murphi models (outside CI, about ten minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | the flow of revision A (`FLOW_REVISION=B` for revision B), each stage saving its database under `build/flow/A`; `eco` repairs timing on the extracted routed layout and feeds `finish` |
-| `make signoff` | for revisions A and B: the flow from a clean checkout to GDS, the whole sign-off run with `--record` (revision B's configuration is generated from revision A's), and the project's own checks, with wall time and peak memory |
+| `make signoff` | for revisions A and B side by side: the flow from a clean checkout to GDS, the whole sign-off runs with `--record` (`mau-A`, and `mau-B` generated from it), and the project's own checks, with wall time, the largest process and the machine's peak memory |
 | `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
 | `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
 | `make integration-report RUN="a20 and b8"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
