@@ -86,7 +86,18 @@ power source points        PASS                                                 
 
 ``make check-pins`` passes and ``check-xprop`` passes. The scan shift first failed in both revisions because Icarus had no model of ICGx4, the SRAM gates' new cell; with a model that behaves as ICGx1 both pass, and the steps were run again by hand after the change.
 
-The pending rows of revision A and B now narrow to each revision (configurations ``mau-A`` and ``mau-B``), and the rows above replace the stale ones. A sign-off run of the slack, clocks and electrical groups with the new rows is recorded below.
+The pending rows of revision A and B now narrow to each revision (configurations ``mau-A`` and ``mau-B``), and the rows above replace the stale ones. A sign-off run of the slack, clocks and electrical groups on the same databases with the new rows reads every miss as open, and every other group passed in the whole runs above, so both revisions stand at SIGNOFF OPEN:
+
+.. code-block:: text
+
+   signoff run signoff/mau.toml --only slack,clocks,electrical
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        29 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   signoff run build/signoff/mau-B.toml --only slack,clocks,electrical
+   OPEN  electrical   11 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  clocks       14 of 16 items passed
 
 Before and after:
 

@@ -4,7 +4,7 @@ Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 fo
 
 ![Revision A after the ECO stage (run a20)](runs/a20_route.png)
 
-The block is **not signed off**. Runs a20 and b8 (flow scripts of commit 324be4c, ECO stage of commit cad2f3a, on the frozen netlist) take both revisions from the floorplan of the re-derived outline through the ECO stage to GDS with no hand step, and `make signoff` on them passes every check but these: revision A misses setup by 3.9 ps on one endpoint and hold by up to 6.8 ps on two scan inputs, and its `clk` port registers lie up to 31.4 ps from their mean against 30; revision B has 97.2 ps of clock slew at TT on one leaf of six pins against 60, and one pin 1.4 ps over the slew limit at FF. Each stands in `signoff/pending` with its figure and cause. The run record is `runs/a20_new_outline.rst`. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
+The block is **not signed off**. Runs a20 and b8 (flow scripts of commit 324be4c, ECO stage of commit cad2f3a, on the frozen netlist) take both revisions from the floorplan of the re-derived outline through the ECO stage to GDS with no hand step, and `make signoff` on them, with the pending rows written from it, stands at SIGNOFF OPEN for both: every check passes but these: revision A misses setup by 3.9 ps on one endpoint and hold by up to 6.8 ps on two scan inputs, and its `clk` port registers lie up to 31.4 ps from their mean against 30; revision B has 97.2 ps of clock slew at TT on one leaf of six pins against 60, and one pin 1.4 ps over the slew limit at FF. Each stands in `signoff/pending` with its figure and cause. The run record is `runs/a20_new_outline.rst`. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
 
 ## Targets and results
 
