@@ -77,7 +77,7 @@ proc clock_tree_delay {iterm master} {
 # Each pass puts delay buffers ahead of every clock gate, then every leaf driver, whose
 # sinks arrive on average more than the tolerance before the target, one buffer for each
 # step of delay that is missing and at least one.
-proc clock_tree_trim {sinks levels target tolerance cell step passes} {
+proc clock_tree_trim {sinks levels target tolerance cell step passes {offsets {}}} {
   set master [[ord::get_db] findMaster $cell]
   set added 0
   foreach level $levels {
@@ -99,7 +99,7 @@ proc clock_tree_trim {sinks levels target tolerance cell step passes} {
       set count 0
       dict for {input arrivals} $groups {
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set early [expr {$target - $mean}]
+        set early [expr {$target + [clock_tree_offset $offsets [$input getInst]] - $mean}]
         if {$early > $tolerance} {
           for {set buffers 0} {$buffers < max(1, int($early / $step))} {incr buffers} {
             clock_tree_delay $input $master
@@ -114,6 +114,17 @@ proc clock_tree_trim {sinks levels target tolerance cell step passes} {
   }
   estimate_parasitics -placement
   return $added
+}
+
+# target offset of the region along the length that holds an instance
+proc clock_tree_offset {offsets inst} {
+  if {[llength $offsets] == 0} {
+    return 0.0
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [lindex [$inst getLocation] 0]
+  set region [expr {int([llength $offsets] * double($x - [$core xMin]) / [$core dx])}]
+  return [lindex $offsets [expr {min([llength $offsets] - 1, max(0, $region))}]]
 }
 
 # target at a given fraction of the registers' arrivals
@@ -136,4 +147,83 @@ proc clock_tree_buffer {name master x y input} {
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
   return $output
+}
+
+# Register clock pins far from their leaf driver
+# The tree builder hangs the registers of a small gated clock on the buffers of its H-tree.
+# In run b8 one such BUFx24 of pipeline.match[2].bank.read_clk at x = 222 um drove six
+# flops of pipeline.match[2].bank.read_key at x = 134 to 162 um, 60 to 88 um away, over
+# 24 fF of wire, and their clock slew read up to 97.2 ps at TT against the 60 ps limit,
+# while the other leaves' sinks lie within about 35 um of their drivers. Each register
+# clock pin farther than the given distance (Manhattan) from its driver moves onto a buffer
+# of its own at the centre of a group of such pins that lie within that distance of the
+# group's first pin. Clock gates and macros keep their drivers: the spine's taps and the
+# gates' copies stand far from them by design.
+proc clock_tree_split_far {distance cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set limit [ord::microns_to_dbu $distance]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_tree_driver $net]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set sink [$inst getMaster]
+      if {![$sink isSequential] || [$sink isBlock] || [string match ICG* [$sink getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        dict lappend far [$net getName] [list $iterm $x $y]
+      }
+    }
+  }
+  set buffers 0
+  dict for {name sinks} $far {
+    set net [$block findNet $name]
+    set groups {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set joined 0
+      foreach key [dict keys $groups] {
+        lassign [lindex [dict get $groups $key] 0] first fx fy
+        if {abs($x - $fx) + abs($y - $fy) <= $limit} {
+          dict lappend groups $key $sink
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        dict set groups [dict size $groups] [list $sink]
+      }
+    }
+    dict for {key group} $groups {
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        incr sx $x
+        incr sy $y
+      }
+      set count [llength $group]
+      set buffer_name "clock_far_[incr ::clock_tree_far]"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+      $buffer setPlacementStatus PLACED
+      set lower [odb::dbNet_create $block "${buffer_name}_net"]
+      $lower setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $lower
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $lower
+      }
+      incr buffers
+      puts "clock_tree_split_far: $count register clock pins of $name on $buffer_name"
+    }
+  }
+  return $buffers
 }

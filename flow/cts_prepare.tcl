@@ -63,7 +63,11 @@ puts "cts_prepare: $clones clock gate clones"
 # spine
 # clk runs from its pin to the middle of the length and splits there twice, so that each
 # region's tap is as far from the pin as every other. The taps stand in the middle of the
-# logic band below the macro row, and buffers are about 140 um apart.
+# logic band below the macro row, and buffers are about 140 um apart up to the centre.
+# Beyond the centre they are about 70 um apart, and each region's taps hang on a buffer of
+# their own. Extracted, the longer legs there were up to 10 ps slower or faster than
+# placement estimated, and in run b7 they put tap 2 21 ps later than tap 0 against the
+# estimate. Legs under 40 um stayed within 2 ps.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set spine_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set band_top [$core yMax]
@@ -85,11 +89,13 @@ set taps {}
 set sram_taps {}
 foreach half {0 1} {
   set branch_x [expr {[$core xMin] + (2 * $half + 1) * $region_width}]
-  set branch [clock_tree_buffer clock_spine_branch$half $spine_master $branch_x $spine_y $center]
+  set arm [clock_tree_buffer clock_spine_arm$half $spine_master [expr {($middle + $branch_x) / 2}] $spine_y $center]
+  set branch [clock_tree_buffer clock_spine_branch$half $spine_master $branch_x $spine_y $arm]
   foreach region [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set tap_x [expr {[$core xMin] + ($region + 0.5) * $region_width}]
-    lappend taps [clock_tree_buffer clock_spine_tap$region $spine_master $tap_x $spine_y $branch]
-    lappend sram_taps [clock_tree_buffer clock_spine_sram_tap$region $spine_master $tap_x $band_top $branch]
+    set feed [clock_tree_buffer clock_spine_feed$region $spine_master $tap_x $spine_y $branch]
+    lappend taps [clock_tree_buffer clock_spine_tap$region $spine_master $tap_x $spine_y $feed]
+    lappend sram_taps [clock_tree_buffer clock_spine_sram_tap$region $spine_master $tap_x $band_top $feed]
   }
 }
 
@@ -101,7 +107,9 @@ foreach half {0 1} {
 # rect-only violations among them (M4 and M5, where a wide wire meets a via); iteration 11
 # cleared none. The tree is sized for M5 at its own width (set_wire_rc above).
 create_ndr -name clock_spine -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-foreach net {clock_spine_root_net clock_spine_trunk_net clock_spine_center_net clock_spine_branch0_net clock_spine_branch1_net} {
+foreach net {clock_spine_root_net clock_spine_trunk_net clock_spine_center_net clock_spine_arm0_net clock_spine_arm1_net
+             clock_spine_branch0_net clock_spine_branch1_net clock_spine_feed0_net clock_spine_feed1_net
+             clock_spine_feed2_net clock_spine_feed3_net} {
   assign_ndr -ndr clock_spine -net $net
 }
 

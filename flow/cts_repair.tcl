@@ -1,13 +1,21 @@
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
+# far sinks (see clock_tree_split_far), ahead of the trim, which then balances them
+set far_buffers [clock_tree_split_far 45 BUFx4_ASAP7_75t_L]
+puts "cts_repair: $far_buffers buffers for register clock pins far from their leaf driver"
+
 # latency trim
 # The tree builder balances the trees below each tap and each clock gate apart, so gates
 # with small trees and the ungated registers arrive early. Delay buffers bring each gate
 # and each leaf to within 10 ps of the arrival that 95% of the registers reach, since port
 # budgets count from the registers' mean arrival.
+# The end regions are trimmed to 10 ps past the target. Extracted, the clock wires of the
+# middle two regions carry more capacitance than those at the ends (0.209 against 0.179
+# fF/um in runs a18 and b7, 0.172 estimated), and their trees arrived 12 to 22 ps later
+# than placement estimated, while the end regions' trees held within 2 ps.
 set clock_target [clock_tree_quantile clk 0.95]
-set clock_delays [clock_tree_trim [clock_tree_registers clk] {gate leaf} $clock_target 10 BUFx2_ASAP7_75t_L 25 6]
+set clock_delays [clock_tree_trim [clock_tree_registers clk] {gate leaf} $clock_target 10 BUFx2_ASAP7_75t_L 25 6 {10 0 0 10}]
 puts "cts_repair: $clock_delays delay buffers for a target of [format %.1f $clock_target] ps"
 
 # The SRAMs are clocked 20 ps ahead of the registers, which eases hold at their inputs.

@@ -55,13 +55,17 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_spef routed
 
-# Sign-off extracts the same layout again, so hold keeps a margin of 5 ps here rather than
-# the 15 ps that the earlier stages keep against estimated wires. The nets that are routed
-# again come back longer than their global routes, and run b7's extraction after its ECO
-# had four pins up to 9.4 ps over the 320 ps slew limit, so slew and capacitance are
-# repaired to 5% inside the Liberty limits that sign-off applies.
-set ::env(HOLD_SLACK_MARGIN) 5
-set ::env(SLEW_MARGIN) 5
+# Sign-off extracts the same layout again, so hold keeps a margin of 10 ps here rather
+# than the 15 ps that the earlier stages keep against estimated wires. With 5 ps, run a20
+# left input_buffer.gen_entry[1].data[212]/SI at -1.9 ps on the stage's own extraction and
+# sign-off read -6.8 ps at SS, and the rerouted nets took pipeline.xb_keys[46]/SI from
+# within the margin to -4.6 ps, on a path of R cells that no later swap can slow.
+# The nets that are routed again come back longer than their global routes: run b7's
+# extraction after its ECO had four pins up to 9.4 ps over the 320 ps slew limit, and with
+# a margin of 5% run b8 still had one at 321.4 ps at FF, so slew is repaired to 10% inside
+# the Liberty limits that sign-off applies, and capacitance to 5%.
+set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 5
 repair_design_helper
 repair_timing_helper -setup

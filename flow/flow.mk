@@ -40,6 +40,7 @@ flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(fl
 	$(flow_root)/flow/parasitics.tcl
 flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $(flow_root)/flow/eco_extract.tcl \
 	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/eco_report.tcl \
+	$(flow_root)/flow/eco_swap.tcl \
 	$(flow_root)/flow/route_layers.tcl $(flow_root)/flow/parasitics.tcl \
 	$(flow_root)/constraints/mau.sdc
 flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
@@ -106,11 +107,12 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 	touch $@
 
 # The ECO stage repairs timing on the extracted routed layout and routes again what the
-# repairs changed and what the detailed router left, in four sessions: extraction
-# (flow/eco_extract.tcl), repairs (flow/eco.tcl), routing (flow/eco_route.tcl) and the
-# extraction of the result (flow/eco_report.tcl). It reads the route stage's filled
-# database (5_3_fillcell.odb) and writes 5_4_eco.odb, which then replaces 5_route.odb, the
-# database that the finish stage reads.
+# repairs changed and what the detailed router left, in five sessions: extraction
+# (flow/eco_extract.tcl), repairs (flow/eco.tcl), routing (flow/eco_route.tcl), the
+# extraction of the result (flow/eco_report.tcl) and threshold-voltage swaps on that
+# extraction, which need no routing (flow/eco_swap.tcl). It reads the route stage's filled
+# database (5_3_fillcell.odb) and writes 5_4_eco_swapped.odb, which then replaces
+# 5_route.odb, the database that the finish stage reads.
 # Only the routing session runs with jemalloc. The last session reads its database back
 # without it, as the finish stage does.
 flow_eco_orfs = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs))
@@ -121,7 +123,8 @@ $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	LD_PRELOAD=$(flow_jemalloc) $(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report run
-	cp $(flow_results)/5_4_eco.odb $(flow_results)/5_route.odb
+	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
+	cp $(flow_results)/5_4_eco_swapped.odb $(flow_results)/5_route.odb
 	touch $@
 
 $(flow_stamps)/finish.done: $(flow_stamps)/finish.inputs $(flow_stamps)/eco.done
