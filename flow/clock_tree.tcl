@@ -155,20 +155,26 @@ proc clock_tree_buffer {name master x y input} {
 # flops of pipeline.match[2].bank.read_key at x = 134 to 162 um, 60 to 88 um away, over
 # 24 fF of wire, and their clock slew read up to 97.2 ps at TT against the 60 ps limit,
 # while the other leaves' sinks lie within about 35 um of their drivers. Each register
-# clock pin farther than the given distance (Manhattan) from its driver moves onto a buffer
-# of its own at the centre of a group of such pins that lie within that distance of the
-# group's first pin. Clock gates and macros keep their drivers: the spine's taps and the
-# gates' copies stand far from them by design.
-proc clock_tree_split_far {distance cell} {
+# clock pin farther than the given distance (Manhattan) from its leaf driver moves onto a
+# copy of that driver, fed from the driver's own input net and placed at the centre of a
+# group of such pins that lie within that distance of the group's first pin. The copy
+# stands at the driver's depth in the tree, so its pins keep their arrival: a trial that
+# hung them on a new buffer below the driver put a lone port register 37 ps after the mean
+# before the trim. Clock gates and macros keep their drivers (the spine's taps and the
+# gates' copies stand far from them by design), and only buffer and inverter drivers are
+# copied.
+proc clock_tree_split_far {distance} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
   set limit [ord::microns_to_dbu $distance]
   set far {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [clock_tree_driver $net]
     if {$driver eq ""} continue
-    lassign [[$driver getInst] getLocation] dx dy
+    set driver_inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$driver_inst getMaster] getName]]} continue
+    if {[$driver_inst findITerm A] eq "NULL" || [[$driver_inst findITerm A] getNet] eq "NULL"} continue
+    lassign [$driver_inst getLocation] dx dy
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -180,9 +186,12 @@ proc clock_tree_split_far {distance cell} {
       }
     }
   }
-  set buffers 0
+  set copies 0
   dict for {name sinks} $far {
     set net [$block findNet $name]
+    set driver_inst [[clock_tree_driver $net] getInst]
+    set master [$driver_inst getMaster]
+    set upper [[$driver_inst findITerm A] getNet]
     set groups {}
     foreach sink $sinks {
       lassign $sink iterm x y
@@ -208,22 +217,22 @@ proc clock_tree_split_far {distance cell} {
         incr sy $y
       }
       set count [llength $group]
-      set buffer_name "clock_far_[incr ::clock_tree_far]"
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-      $buffer setPlacementStatus PLACED
-      set lower [odb::dbNet_create $block "${buffer_name}_net"]
+      set copy_name "clock_far_[incr ::clock_tree_far]"
+      set copy [odb::dbInst_create $block $master $copy_name]
+      $copy setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+      $copy setPlacementStatus PLACED
+      set lower [odb::dbNet_create $block "${copy_name}_net"]
       $lower setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $lower
+      [$copy findITerm A] connect $upper
+      [$copy findITerm Y] connect $lower
       foreach sink $group {
         set iterm [lindex $sink 0]
         $iterm disconnect
         $iterm connect $lower
       }
-      incr buffers
-      puts "clock_tree_split_far: $count register clock pins of $name on $buffer_name"
+      incr copies
+      puts "clock_tree_split_far: $count register clock pins of $name on $copy_name, a copy of [$driver_inst getName]"
     }
   }
-  return $buffers
+  return $copies
 }

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
 # far sinks (see clock_tree_split_far), ahead of the trim, which then balances them
-set far_buffers [clock_tree_split_far 45 BUFx4_ASAP7_75t_L]
-puts "cts_repair: $far_buffers buffers for register clock pins far from their leaf driver"
+set far_copies [clock_tree_split_far 45]
+puts "cts_repair: $far_copies leaf driver copies for register clock pins far from their driver"
 
 # latency trim
 # The tree builder balances the trees below each tap and each clock gate apart, so gates
