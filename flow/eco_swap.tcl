@@ -52,10 +52,11 @@ eco_summary "routed, before the swaps"
 repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
 
 # hold: slower flavours on the failing paths
-# repair_timing moves no cell to a slower flavour for hold. Each endpoint within the margin
-# gets, one at a time, the cell on its path with the most setup slack at its output moved
-# one flavour slower (SL to L, L to R), if that slack exceeds 40 ps; a swap that leaves the
-# cell's output with less than 10 ps of setup slack is undone.
+# repair_timing moves no cell to a slower flavour for hold. Each step takes, among the cells
+# on the paths of the endpoints within the margin, the one with the most setup slack at its
+# output, if that slack exceeds 40 ps, and moves it one flavour slower (SL to L, L to R); a
+# swap that leaves the output with less than 10 ps of setup slack is undone. Each cell is
+# tried once.
 proc eco_slower_master {master} {
   set name [$master getName]
   if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] == 0
@@ -67,41 +68,43 @@ proc eco_slower_master {master} {
 set hold_margin 5
 set hold_swaps 0
 set tried {}
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set paths [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_margin]
-  if {[llength $paths] == 0} break
-  set swapped 0
-  foreach path $paths {
-    set best ""
-    set best_slack 40.0
+# The paths are found again after every swap, and the cells on them are listed before any
+# slack is read: a swap, and reading a pin's setup slack, time the design again, and a path
+# found before that no longer exists (reading one stopped trial sessions with faults in
+# sta::PathExpanded::expand).
+for {set step 1} {$step <= 200} {incr step} {
+  set outputs {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_margin] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set iterm [sta::sta_to_db_pin $pin]
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
       if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {[dict exists $tried [$inst getName]]} continue
       if {[eco_slower_master [$inst getMaster]] eq "NULL"} continue
-      set slack [get_property $pin slack_max]
-      if {$slack > $best_slack} {
-        set best [list $inst $pin]
-        set best_slack $slack
-      }
+      dict set outputs "[$inst getName]/[[$iterm getMTerm] getName]" $inst
     }
-    if {$best eq ""} continue
-    lassign $best inst pin
-    dict set tried [$inst getName] 1
-    set master [$inst getMaster]
-    replace_cell [$pin instance] [[eco_slower_master $master] getName]
-    if {[get_property $pin slack_max] < 10.0} {
-      replace_cell [$pin instance] [$master getName]
-      continue
-    }
-    incr swapped
-    incr hold_swaps
   }
-  puts "eco: hold pass $pass, [llength $paths] endpoints within $hold_margin ps, $swapped swaps"
-  if {$swapped == 0} break
+  set best ""
+  set best_slack 40.0
+  dict for {output inst} $outputs {
+    set slack [get_property [get_pins $output] slack_max]
+    if {$slack > $best_slack} {
+      set best [list $inst $output]
+      set best_slack $slack
+    }
+  }
+  if {$best eq ""} break
+  lassign $best inst output
+  dict set tried [$inst getName] 1
+  set master [$inst getMaster]
+  replace_cell [get_cells [$inst getName]] [[eco_slower_master $master] getName]
+  if {[get_property [get_pins $output] slack_max] < 10.0} {
+    replace_cell [get_cells [$inst getName]] [$master getName]
+    continue
+  }
+  incr hold_swaps
 }
+puts "eco: hold, $hold_swaps swaps to slower flavours; [llength [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_margin]] endpoints left within $hold_margin ps"
 
 # Nothing but flavours may change.
 set after [eco_swap_state $block]
