@@ -1,7 +1,7 @@
 Strawberry-MAU design review
 ============================
 
-The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C7 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
+The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C10 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,18 @@ The design plan of Strawberry-MAU was checked against the requirements by workin
      - minor
      - Both flows run side by side after revision A's synthesis, 7 threads each, routers included, within the machine's 48 GB.
      - Wall time and peak memory of ``make signoff``, printed at its end and recorded in the run table.
+   * - C8
+     - The tree builder hung the registers of a small gated clock on the level buffers of its H-tree, and one leaf driver of ``pipeline.match[2].bank.read_clk`` drove six flops 60 to 88 um away over 24 fF of wire, so their clock slew read 97.2 ps at TT against 60 ps (revision B).
+     - serious
+     - In the clock-tree stage, before the trim, each register clock pin more than 45 um from its leaf driver moves onto a copy of that driver, fed from the driver's input net and placed among the far pins, so the pins keep their depth in the tree.
+     - Clock-tree stage log of runs a21 and b9 (the copies made) and sign-off's clock slew on both revisions.
+   * - C9
+     - The ECO's repairs were timed on global routes of the nets that they changed, and the detailed routes of those nets and their neighbours moved slack after the repair: revision A went from +20.0 ps of setup at the repairs to -3.9 ps extracted, and two scan inputs to -6.8 ps of hold at SS.
+     - serious
+     - A fifth ECO session swaps threshold flavours, which share every pin and obstruction, on the extraction of the routed result, and stops if any cell moved, changed size or changed connections; hold is repaired with 10 ps of margin and slew to 10% inside the limit.
+     - ECO logs of runs a21 and b9, the session tried on run a20's database (-3.9 to +5.2 ps), its guard shown to stop on a resized cell, and sign-off's slack and electrical groups.
+   * - C10
+     - The trim balanced the registers on placement-estimated clock wires, but extracted, the trees of the end regions arrived 8 to 18 ps earlier than estimated while the middle ones held, so revision A's ``clk`` port registers lay 31.4 ps from the mean at SS.
+     - serious
+     - The spine gives each arm and tap a buffer of its own, and the trim aims the end regions 10 ps past the target.
+     - ``make check-skew`` on runs a21 and b9.

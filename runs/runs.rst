@@ -33,12 +33,14 @@ b7     f18a814     f9a295d  sign-off  -19.0        -0.100      -3.5       0     
 a19    aebd2fc     f9a295d  ECO       +10.2        0.0         +1.0       not run   0 (iter. 6)   not measured
 a20    324be4c     f9a295d  sign-off  -3.9         -0.004      -6.8       0         0 (iter. 8)   13,680
 b8     324be4c     f9a295d  sign-off  +20.6        0.0         +5.5       0         0 (iter. 8)   13,675
+a21    318ab41     f9a295d  sign-off  +5.1         0.0         +7.7       0         0 (iter. 8)   13,735
+b9     318ab41     f9a295d  sign-off  +21.3        0.0         -6.9       0         0 (iter. 9)   13,701
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
 -------
 
-``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a20, rows named mau-A; revision B's rows, named mau-B, by its run b8). The next whole run is compared with it.
+``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a21, rows named mau-A; revision B's rows, named mau-B, by its run b9). The next whole run is compared with it.
 
 * a1: first placement of the full design, ``a1_first_placement.rst``
 * a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
@@ -61,4 +63,5 @@ Records
 * a19: the ECO stage through on a copy of run a18's routed database, with the causes of run a18's DRT-1231 stops and run b7's unreadable database, ``a19_eco_stage.rst``
 * a18 and b7, views: the hand-off views of both revisions and their Liberty models against flat timing, ``a18_b7_views.rst``
 * a20 and b8: the outline re-derived for 42% (560 x 118.26 um), both revisions from the floorplan through the ECO stage to ``make signoff``, and a second ECO round that was not taken, ``a20_new_outline.rst``
+* a21 and b9: the clean ``make signoff`` of release 1.0 (commit 318ab41), with the spine, far-pin and ECO changes that answer runs a20 and b8's misses, ``a21_b9_release.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.

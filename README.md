@@ -2,43 +2,44 @@
 
 Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, 560 x 118.26 um, and revision B, whose east edge lies 5% of that length further west.
 
-![Revision A after the ECO stage (run a20)](runs/a20_route.png)
+![Revision A of release 1.0 after the ECO stage (run a21)](runs/a21_route.png)
 
-The block is **not signed off**. Runs a20 and b8 (flow scripts of commit 324be4c, ECO stage of commit cad2f3a, on the frozen netlist) take both revisions from the floorplan of the re-derived outline through the ECO stage to GDS with no hand step, and `make signoff` on them, with the pending rows written from it, stands at SIGNOFF OPEN for both: every check passes but these: revision A misses setup by 3.9 ps on one endpoint and hold by up to 6.8 ps on two scan inputs, and its `clk` port registers lie up to 31.4 ps from their mean against 30; revision B has 97.2 ps of clock slew at TT on one leaf of six pins against 60, and one pin 1.4 ps over the slew limit at FF. Each stands in `signoff/pending` with its figure and cause. The run record is `runs/a20_new_outline.rst`. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
+Release 1.0 (`doc/release.rst`) is commit 318ab41, and its figures come from one `make signoff` of a clean clone (runs a21 and b9, record `runs/a21_b9_release.rst`). **Revision A is signed off**: SIGNOFF PASS for `mau-A`, and every project script passes. **Revision B is not signed off**: SIGNOFF FAIL for `mau-B` on one hold endpoint, 6.9 ps short at FF on a scan input (`scan_in[5]` to `pipeline.match[2].bank.read_key[4]`), which stands in `signoff/pending` with its cause; every other check and script of revision B passes. The clone was fast-forwarded once during that run, to a commit that changed only the ECO stage's last session before that session ran, as the record states. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
 
 ## Targets and results
 
-Figures are from runs a20 (A) and b8 (B), sign-off after detailed routing and the ECO stage, unless named otherwise.
+Figures are from runs a21 (A) and b9 (B) of commit 318ab41, sign-off after detailed routing and the ECO stage, unless named otherwise.
 
-| target | specification | revision A (a20) | revision B (b8) |
+| target | specification | revision A (a21) | revision B (b9) |
 |---|---|---|---|
-| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | -3.9 ps on 1 of 24,244 endpoints; +147.5 ps at TT | +20.6 ps; +184.0 ps at TT |
-| hold | met at every corner with 10 ps uncertainty | -6.8 ps at SS, -4.6 ps at FF, on 2 scan inputs | +5.5 ps at FF |
-| clock slew | 60 ps at TT | 52.6 ps | 97.2 ps on 6 pins of one leaf |
-| pin slew and capacitance | Liberty limits at every corner | met | 1 pin at FF, 0.3214 ns against 0.32 |
-| port-register skew | within 30 ps of the mean arrival at every corner | `clk` 31.4 ps at SS; `rp_clk` 18.3 ps (`make check-skew`) | within 22.5 ps |
+| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +5.1 ps; +164.4 ps at TT | +21.3 ps; +166.7 ps at TT |
+| hold | met at every corner with 10 ps uncertainty | +7.7 ps at FF, +18.4 ps at TT, +24.3 ps at SS | -6.9 ps at FF on 1 of 24,193 endpoints (`scan_in[5]`), +3.6 ps at TT, +8.8 ps at SS |
+| clock slew | 60 ps at TT | 52.3 ps | 43.6 ps |
+| pin slew and capacitance | Liberty limits at every corner | met | met |
+| port-register skew | within 30 ps of the mean arrival at every corner | `clk` 24.6 ps at SS, `rp_clk` 13.4 ps (`make check-skew`) | `clk` 22.4 ps at SS |
 | register port `rp_clk` | 10 ns, asynchronous | met | met |
 | latency, one and two passes | at most 10 and 17 cycles | 9 and 17 cycles (bench `test=workload`) | the same netlist |
 | throughput, no chaining and every vector chaining | 999 and 499 vectors per 1000 cycles or more | 1000 and 500 | the same netlist |
 | die area | 65,500 to 66,800 um2 (B: 0.95 times) | 66,226 um2 | 62,914 um2 |
 | utilization at floorplan | 42% (B: 42 / 0.95) | 41.9% (`make check-utilization`) | 44.2% |
-| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis, 103,109 placed | 102,695 placed |
+| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis, 103,668 placed | 102,936 placed |
 | revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged, 62 east pins in order (`make check-pins`) | |
-| SLVT share | at most 32% of cells | 16.3% | 15.2% |
+| SLVT share | at most 32% of cells | 16.0% | 15.4% |
 | scan | full scan, 16 chains, chain 15 on `rp_clk` | 64 bits through all 16 chains of the final netlist, longest 737 flops | the same |
-| static IR drop | 3% per rail | 2.86% at 168.0 mW | 2.88% at 168.6 mW |
-| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.5% of tracks), zero violations at iteration 8; routing, DRC and LVS pass | zero overflow (28.4%), zero violations at iteration 8; pass |
-| coverage | 90% of lines and branches | 100% and 100% (CI) | |
-| mutants | 85% and 70% caught | 30 of 30 and 17 of 20 caught, three control survivors that no output shows | |
+| static IR drop | 3% per rail | 2.86% at 168.3 mW | 2.88% at 168.8 mW |
+| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.5% of tracks), zero violations at iteration 8; routing, DRC and LVS pass | zero overflow (28.4%), zero violations at iteration 9; pass |
+| coverage | 90% of lines and branches | 100% and 100% | |
+| mutants | 85% and 70% caught | 100% and 85% caught, three control survivors that no output shows | |
 
-SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. `make signoff` on the routed runs took 1:16 (finish, GDS, both sign-off runs side by side and the scripts); from the floorplan the stages took 3.3 hours a revision side by side (placement 31 minutes, clock tree 26, global routing 25, detailed routing 78, ECO 36, finish 12), so a clean `make signoff` should take about 4.6 hours. It has not yet been run from a clean checkout.
+SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. The clean `make signoff` took 4:46:44 on this machine (15 cores, 48 GB): synthesis 3 minutes, then both flows side by side (3.8 and 3.6 hours; detailed routing 97 and 94 minutes, the ECO 42 minutes each), both sign-off runs side by side (44 and 42 minutes) and the scripts (10 minutes). The machine's memory in use peaked at 37.1 GB during the flows, and at 47.1 GB while the sign-off runs and the hand-off views, run beside them outside `make signoff`, ran together.
+
 
 ## Open items and known weaknesses
 
-* Revision A's setup endpoint and two scan-input hold endpoints moved when the ECO routed their neighbours' nets again; repair_timing could not mend one of them (RSZ-0064). The ECO stage now gives each such hold endpoint a buffer of its own, which has not yet run in a whole ECO. A second ECO round from the first round's database, with the changed nets estimated from placement, read -65 ps and was not taken (run record a20).
-* Revision B's clock leaf under `pipeline.match[2].bank.read_clk` spans about 26 um from a BUFx24 beside its parent; it appeared with the 25 um leaf clusters that fixed revision A's clock slew. Its cause in the tree builder was not found.
-* Revision A's `clk` port registers lie up to 31.4 ps from their mean at SS. A spine with a buffer for each tap and later trim targets at the ends of the length, projected from runs a18 and b7 to 17 to 22 ps, has not been run.
-* The Liberty views are optimistic against flat timing by up to 47.8 ps on input setup, 42.2 ps on input hold and 28.5 ps on output hold (runs a18 and b7; the tool leaves the derates out of the model), which the integration notes give as margins.
+* Revision B misses hold by 6.9 ps at FF on one scan input, `scan_in[5]` to `pipeline.match[2].bank.read_key[4]`. That flop hangs on the copy of a leaf driver that the clock-tree stage places among register clock pins far from their driver (the fix of run b8's 97.2 ps clock slew), and its clock arrives 62 ps after the input delay's reference. The ECO's own extraction read +4.8 ps there, and the path holds only R cells, so no flavour swap can slow it. A fix needs another ECO with routing.
+* The ECO's sessions read hold 11.7 ps better than sign-off on revision B's endpoint above (+4.8 against -6.9 ps at FF), while the final SPEF timed one corner at a time reads -6.9 ps as sign-off does. The input delay of `scan_in` counts from a register's clock pin, and the probable cause, not yet shown, is that the ECO's sessions load the slow and the fast corner together, so that the reference takes a slow latency at the fast corner (the trap that the sign-off command's notes name for forwarded clocks). Until the ECO judges hold one corner at a time, its 10 ps margin does not cover such endpoints.
+* Revision A's routed layout had 85 pins over the slew limit before the ECO (run a20: none); the ECO repaired them, and their cause after detailed routing was not looked for.
+* The Liberty views are optimistic against flat timing by up to 49.6 ps on input setup, 46.9 ps on input hold and 29.3 ps on output hold (runs a21 and b9; the tool leaves the derates out of the model), which the integration notes give as margins.
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset, the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
@@ -89,7 +90,7 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make signoff` | for revisions A and B side by side: the flow from a clean checkout to GDS, the whole sign-off runs with `--record` (`mau-A`, and `mau-B` generated from it), and the project's own checks, with wall time, the largest process and the machine's peak memory |
 | `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
 | `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
-| `make integration-report RUN="a20 and b8"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
+| `make integration-report RUN="a21 and b9"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
 | `make image` | the layout picture of a database |
 | `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad` | the project's own checks |
 
