@@ -33,4 +33,4 @@ Open items
 
 * ``mau-B:slack``: hold -6.9 ps at FF in modes ``func`` and ``shift`` on 1 of 24,193 endpoints, ``scan_in[5]`` to ``pipeline.match[2].bank.read_key[4]``. The flop hangs on a copy of its leaf driver placed among register clock pins far from their driver, and its clock arrives 62 ps after the input delay's reference register; the path's two buffers are of the slowest flavour, and the ECO's sessions read the endpoint at +4.8 ps. A fix needs another ECO of revision B with routing.
 
-With that row, sign-off of revision B's slack group reads the miss as open (SIGNOFF OPEN for the group); the record gives the run.
+With that row, a sign-off run of revision B's slack group on the same database reads the miss as open, and every other group passed in the whole run, so revision B stands at SIGNOFF OPEN; the record gives that run's lines.

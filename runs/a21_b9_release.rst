@@ -130,7 +130,13 @@ Revision B fails on one hold endpoint:
 
 The capture flop is one of the six far pins that the clock-tree stage moved onto ``clock_far_2``, the copy of their leaf driver. Its clock arrives at 448.9 ps at FF, 62 ps after the reference register of the input delay (``pipeline.match[8].bank.hash_key[13]``, 386.8 ps), and the data path is an input buffer and a hold buffer, both of flavour R (``input1049`` BUFx4_R, ``hold37234`` BUFx2_R). The ECO's own extraction read +4.8 ps on this endpoint after its hold repair with 10 ps of margin, and the swap session found no cell on the path with a slower flavour. The copy ends the clock slew miss: revision B's worst clock pin reads 43.6 ps at TT (97.2 ps in run b8). Everything else passes, setup +21.3 ps among it, and the port registers lie within 22.4 ps of the mean. The miss stands in ``signoff/pending`` (row ``mau-B:slack``) with this figure and cause.
 
-A sign-off run of revision B's slack group with that row (``signoff run build/signoff/mau-B.toml --only slack --out build/signoff/mau-B-slack``, in the clone with the row added) is given below when it has ended.
+A sign-off run of revision B's slack group on the same database with that row, in the clone with the row added, reads the miss as open, and every other group passed in the whole run above, so revision B stands at SIGNOFF OPEN:
+
+.. code-block:: text
+
+   signoff run build/signoff/mau-B.toml --only slack -j 8 --out build/signoff/mau-B-slack
+   figures: period_ns=1 setup_slack_ns=0.021317 hold_slack_ns=-0.006903
+   SIGNOFF PARTIAL mau-B (not signed off): 0 passed; open: slack; not run: lock, design, ...
 
 The machine's memory in use peaked at 47.1 GB at 09:06, while both sign-off runs and ``make -j2 views-A views-B`` (run in the clone outside ``make signoff`` from 08:58, once both GDS existed) ran together; during the flows it peaked at 37.1 GB (08:18, revision A's detailed router and revision B's ECO). The sign-off runs' own share of the 47.1 GB was not measured apart from the views.
 

@@ -4,7 +4,7 @@ Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 fo
 
 ![Revision A of release 1.0 after the ECO stage (run a21)](runs/a21_route.png)
 
-Release 1.0 (`doc/release.rst`) is commit 318ab41, and its figures come from one `make signoff` of a clean clone (runs a21 and b9, record `runs/a21_b9_release.rst`). **Revision A is signed off**: SIGNOFF PASS for `mau-A`, and every project script passes. **Revision B is not signed off**: SIGNOFF FAIL for `mau-B` on one hold endpoint, 6.9 ps short at FF on a scan input (`scan_in[5]` to `pipeline.match[2].bank.read_key[4]`), which stands in `signoff/pending` with its cause; every other check and script of revision B passes. The clone was fast-forwarded once during that run, to a commit that changed only the ECO stage's last session before that session ran, as the record states. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
+Release 1.0 (`doc/release.rst`) is commit 318ab41, and its figures come from one `make signoff` of a clean clone (runs a21 and b9, record `runs/a21_b9_release.rst`). **Revision A is signed off**: SIGNOFF PASS for `mau-A`, and every project script passes. **Revision B is not signed off**: SIGNOFF FAIL for `mau-B` on one hold endpoint, 6.9 ps short at FF on a scan input (`scan_in[5]` to `pipeline.match[2].bank.read_key[4]`), which stands in `signoff/pending` with its cause, so that revision B reads SIGNOFF OPEN; every other check and script of revision B passes. The clone was fast-forwarded once during that run, to a commit that changed only the ECO stage's last session before that session ran, as the record states. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
 
 ## Targets and results
 
