@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set marker_nets [eco_marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 eco_read_spef routed
+eco_constrain
 
 remove_fillers
 

@@ -6,4 +6,5 @@
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_3_fillcell.odb
 eco_extract routed
+eco_constrain
 eco_summary "routed"

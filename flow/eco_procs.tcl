@@ -1,12 +1,35 @@
 # Shared by the sessions of the ECO stage (flow/eco_extract.tcl, flow/eco.tcl,
-# flow/eco_route.tcl, flow/eco_report.tcl).
+# flow/eco_route.tcl, flow/eco_report.tcl, flow/eco_swap.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Loads a database of the stage with the constraints of the built tree, as the clock tree
-# stage reads them.
+# Loads a database of the stage, as the flow's load_design does but without constraints:
+# a session that times reads its parasitics first (eco_read_spef or eco_extract) and the
+# constraints after them (eco_constrain).
 proc eco_load {odb} {
-  load_design $odb 5_route.sdc
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db {*}[hier_options] $::env(RESULTS_DIR)/$odb
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+}
+
+# The constraints of the built tree, as the clock tree stage reads them. Each port delay
+# counts from the clock pin of the register nearest the mean clock arrival, which the SDC
+# chooses on the parasitics loaded when it is read, and OpenSTA can't move an input delay
+# to another reference pin later. The sessions of run b9 read the SDC before the
+# extraction: they chose their reference on wireless clock nets, a register whose clock
+# came 11.7 ps after the one that sign-off, which reads the extraction first, chose at FF,
+# and read +4.8 ps of hold on scan_in[5] to pipeline.match[2].bank.read_key[4]/SI, where
+# sign-off read -6.9 ps. Read after the extraction, the same SDC read -7.4 ps there with
+# both corners loaded and -6.9 ps with FF alone.
+proc eco_constrain {} {
   set ::clock_tree_built 1
   source $::env(MAU_SDC)
   set_propagated_clock [all_clocks]

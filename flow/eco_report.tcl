@@ -5,4 +5,5 @@
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_4_eco.odb
 eco_extract repaired
+eco_constrain
 eco_summary "after the ECO"

@@ -13,6 +13,8 @@
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_4_eco.odb
+eco_read_spef repaired
+eco_constrain
 set eco_flow [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 
