@@ -68,9 +68,27 @@ eco_read_spef routed
 set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 5
+# After each repair, every net whose pins it left as they were is timed from the extraction
+# again (see eco_read_spef_except in flow/eco_procs.tcl).
+proc eco_changed_nets {block} {
+  upvar #0 had_pins had_pins
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists had_pins($name)] || $had_pins($name) ne [eco_net_pins $net]} {
+      dict set changed [string map {\\ {}} $name] 1
+    }
+  }
+  return $changed
+}
 repair_design_helper
+eco_read_spef_except routed [eco_changed_nets $block]
 repair_timing_helper -setup
+eco_read_spef_except routed [eco_changed_nets $block]
 repair_timing_helper -hold
+eco_read_spef_except routed [eco_changed_nets $block]
+eco_summary "repaired, before the endpoint buffers"
 
 # hold endpoints left
 # repair_timing can leave a hold endpoint that it does not mend (RSZ-0064): in run a20 the

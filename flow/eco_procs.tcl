@@ -59,6 +59,61 @@ proc eco_read_spef {name} {
   }
 }
 
+# Reads the parasitics at every corner again for every net but those named in skip (a dict
+# whose keys are net names). The resizer times a net that it touches from the net's global
+# route from then on, also where it undoes the change: in a trial of this stage on run
+# b9's database, hold repair tried buffers on scan_in[5] and its next net and took them out
+# again, and those two nets, whose global routes carry 18.1 fF against 7.1 fF extracted,
+# then gave pipeline.match[2].bank.read_key[4]/SI +10.5 ps where the extraction gives
+# -7.3 ps, so the endpoint was left alone and read -7.4 ps after routing. Nets whose pins the
+# repairs changed are in skip and keep the resizer's estimate; the rest are read from a copy
+# of the extraction without them.
+proc eco_read_spef_except {name skip} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  set kept $::env(RESULTS_DIR)/5_4_eco_${name}_kept.spef
+  if {![file exists $spef]} {
+    error "eco: $spef is missing"
+  }
+  set in [open $spef]
+  set out [open $kept w]
+  set dropped {}
+  set nets 0
+  set skipped 0
+  set skipping 0
+  while {[gets $in line] >= 0} {
+    if {$skipping} {
+      if {$line eq "*END"} {
+        set skipping 0
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      incr nets
+      set ref [lindex [split $line " "] 1]
+      if {[dict exists $dropped $ref] || [dict exists $skip [string map {\\ {}} $ref]]} {
+        incr skipped
+        set skipping 1
+        continue
+      }
+    } elseif {$nets == 0 && [regexp {^(\*[0-9]+) (\S+)$} $line -> ref net]} {
+      if {[dict exists $skip [string map {\\ {}} $net]]} {
+        dict set dropped $ref 1
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$nets == 0} {
+    error "eco: $spef holds no net"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $kept
+  }
+  file delete $kept
+  puts "eco: extraction read again for [expr {$nets - $skipped}] nets, $skipped changed nets keep their estimate"
+}
+
 proc eco_summary {label} {
   puts [format "eco: %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew and %d capacitance violations" $label \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
