@@ -7,9 +7,8 @@
 # in their implant layers, so a swap between them needs no routing. This session reads the
 # routed result (5_4_eco.odb) with the fourth session's extraction of it
 # (5_4_eco_repaired.spef), swaps flavours on the paths that still miss, checks that no
-# cell moved, changed size or changed connections, and writes 5_4_eco_swapped.odb, which
-# the finish stage reads. It does not extract, since OpenRCX rewrites the wires it reads
-# (see eco_extract in flow/eco_procs.tcl), and the wires are unchanged.
+# cell moved, changed size or changed connections, and writes the list of swaps
+# (5_4_eco_swaps.txt), which the sixth session (flow/eco_swap_apply.tcl) applies.
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_4_eco.odb
@@ -119,14 +118,24 @@ dict for {name state} $before {
     error "eco: the swaps changed more than the flavour of $name"
   }
 }
+set swaps {}
 foreach inst [$block getInsts] {
   if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    incr flavours
+    lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
   }
 }
 
-# The changed nets are timed again from their extraction: their wires did not change.
+# The changed nets are timed again from their extraction, which holds their routed wires.
 eco_read_spef repaired
-puts "eco: $flavours cells changed flavour ($hold_swaps for hold)"
+puts "eco: [llength $swaps] cells changed flavour ($hold_swaps for hold)"
 eco_summary "after the swaps"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+
+# The swaps are written as a list, which the sixth session (flow/eco_swap_apply.tcl) applies
+# to the routed result. This session's database is not written: run a22's session swapped
+# two AND2 cells by replace_cell with the global router in incremental mode, and the five
+# nets on their pins lost every wire, which sign-off's LVS found open.
+set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $stream $swap
+}
+close $stream

@@ -40,7 +40,7 @@ flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(fl
 	$(flow_root)/flow/parasitics.tcl
 flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $(flow_root)/flow/eco_extract.tcl \
 	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/eco_report.tcl \
-	$(flow_root)/flow/eco_swap.tcl \
+	$(flow_root)/flow/eco_swap.tcl $(flow_root)/flow/eco_swap_apply.tcl \
 	$(flow_root)/flow/route_layers.tcl $(flow_root)/flow/parasitics.tcl \
 	$(flow_root)/constraints/mau.sdc
 flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
@@ -107,10 +107,11 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
 	touch $@
 
 # The ECO stage repairs timing on the extracted routed layout and routes again what the
-# repairs changed and what the detailed router left, in five sessions: extraction
+# repairs changed and what the detailed router left, in six sessions: extraction
 # (flow/eco_extract.tcl), repairs (flow/eco.tcl), routing (flow/eco_route.tcl), the
-# extraction of the result (flow/eco_report.tcl) and threshold-voltage swaps on that
-# extraction, which need no routing (flow/eco_swap.tcl). It reads the route stage's filled
+# extraction of the result (flow/eco_report.tcl), the choice of threshold-voltage swaps on
+# that extraction, which need no routing (flow/eco_swap.tcl), and the swaps applied by the
+# database alone (flow/eco_swap_apply.tcl). It reads the route stage's filled
 # database (5_3_fillcell.odb) and writes 5_4_eco_swapped.odb, which then replaces
 # 5_route.odb, the database that the finish stage reads.
 # Only the routing session runs with jemalloc. The last session reads its database back
@@ -124,6 +125,7 @@ $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
 	LD_PRELOAD=$(flow_jemalloc) $(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report run
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
+	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_apply run
 	cp $(flow_results)/5_4_eco_swapped.odb $(flow_results)/5_route.odb
 	touch $@
 
