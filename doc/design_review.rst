@@ -1,7 +1,7 @@
 Strawberry-MAU design review
 ============================
 
-The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C10 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
+The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C13 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,18 @@ The design plan of Strawberry-MAU was checked against the requirements by workin
      - serious
      - The spine gives each arm and tap a buffer of its own, and the trim aims the end regions 10 ps past the target.
      - ``make check-skew`` on runs a21 and b9.
+   * - C11
+     - The ECO's sessions read the constraints before the extraction, so the SDC chose the register whose clock pin the port delays count from on clock nets without wires. In run b9 that register's clock came 11.7 ps later at FF than the one that sign-off, which reads the extraction first, chose, and the ECO read +4.8 ps of hold on ``scan_in[5]`` to ``pipeline.match[2].bank.read_key[4]/SI`` where sign-off read -6.9 ps (revision B).
+     - serious
+     - Every ECO session loads the database without constraints, reads or makes the extraction, and reads the SDC after it. On run b9's final database and SPEF the new order reads -7.4 ps with both corners loaded and -6.9 ps with FF alone, as sign-off does.
+     - ECO log of run b10 (Runs a22, b10 and a23, section Changes since runs a21 and b9) and sign-off's hold on revision B in run b10: +8.4 ps at FF.
+   * - C12
+     - The resizer times every net that it touches from that net's global route, also where it takes its change back. On run b9's database, hold repair tried buffers on ``scan_in[5]`` and the net after it and removed them again, and the two nets' global routes (18.1 fF against 7.1 fF extracted) gave the endpoint above +10.5 ps, so the ECO's own endpoint buffers passed it by and it read -7.4 ps after routing.
+     - serious
+     - After each repair step the ECO reads the extraction again for every net whose pins the repairs left as they were; only changed nets keep the resizer's estimate. The ECO then read hold -9.7 ps after repair_timing and put its own buffers ahead of 19 endpoints, that pin among them.
+     - ECO log of run b10 (the endpoint buffer ahead of ``pipeline.match[2].bank.read_key[4]/SI``) and sign-off's hold on revision B in run b10.
+   * - C13
+     - The ECO's flavour-swap session swapped cells with ``replace_cell`` while the global router was in incremental mode, and every wire of the nets on the swapped cells' pins was removed. Its guard compared cells, places and connections, not wires. In run a22 it swapped two AND2x2 cells (R to SL), and sign-off failed revision A on LVS (5 opens) and parasitics (revision A).
+     - serious
+     - The session writes its swaps as a list, and a sixth session applies them to the routed database by ``swapMaster`` alone and stops if any net's wire came or went; a probe that destroys one wire after the swaps stops at that guard.
+     - Sign-off of run a22 (SIGNOFF FAIL: routing, lvs, parasitics) and of run a23 on the same routed database (SIGNOFF PASS, 28 passed); the guard probe in Runs a22, b10 and a23, section Changes since runs a21 and b9.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Placed figures use ideal clocks and placement parasitics. Area is standard cells, taps included, without the 15,601 um2 of macros.
+Every run of the flow that decided something, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Placed figures use ideal clocks and placement parasitics. Area is standard cells, taps included, without the 15,601 um2 of macros; runs a22, b10 and a23 ran on a machine that was later replaced, and their area figures were not kept.
 
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 run    commit      RTL      stage     WNS (ps)     TNS (ns)    hold (ps)  overflow  DRC markers   area (um2)
@@ -35,6 +35,9 @@ a20    324be4c     f9a295d  sign-off  -3.9         -0.004      -6.8       0     
 b8     324be4c     f9a295d  sign-off  +20.6        0.0         +5.5       0         0 (iter. 8)   13,675
 a21    318ab41     f9a295d  sign-off  +5.1         0.0         +7.7       0         0 (iter. 8)   13,735
 b9     318ab41     f9a295d  sign-off  +21.3        0.0         -6.9       0         0 (iter. 9)   13,701
+a22    6778f06     f9a295d  sign-off  +7.6         0.0         +9.9       0         0 (iter. 8)   not kept
+b10    6778f06     f9a295d  sign-off  +13.7        0.0         +8.4       0         0 (iter. 9)   not kept
+a23    63bbedb     f9a295d  sign-off  +7.6         0.0         +9.9       0         0 (iter. 8)   not kept
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
@@ -64,4 +67,5 @@ Records
 * a18 and b7, views: the hand-off views of both revisions and their Liberty models against flat timing, ``a18_b7_views.rst``
 * a20 and b8: the outline re-derived for 42% (560 x 118.26 um), both revisions from the floorplan through the ECO stage to ``make signoff``, and a second ECO round that was not taken, ``a20_new_outline.rst``
 * a21 and b9: the clean ``make signoff`` of release 1.0 (commit 318ab41), with the spine, far-pin and ECO changes that answer runs a20 and b8's misses, ``a21_b9_release.rst``
+* a22, b10 and a23: a clean ``make signoff`` whose clone was fast-forwarded before the ECO stage to the ECO's new session order (revision B signed off; revision A failed on five nets whose wires the flavour-swap session removed), and run a23, the ECO's last sessions split in two and run again on run a22's routed database (revision A signed off), ``a22_b10_a23_eco_order.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.
