@@ -4,11 +4,13 @@ Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 fo
 
 ![Revision A of release 1.0 after the ECO stage (run a21)](runs/a21_route.png)
 
-Release 1.0 (`doc/release.rst`) is commit 318ab41, and its figures come from one `make signoff` of a clean clone (runs a21 and b9, record `runs/a21_b9_release.rst`). **Revision A is signed off**: SIGNOFF PASS for `mau-A`, and every project script passes. **Revision B is not signed off**: SIGNOFF FAIL for `mau-B` on one hold endpoint, 6.9 ps short at FF on a scan input (`scan_in[5]` to `pipeline.match[2].bank.read_key[4]`), which stands in `signoff/pending` with its cause, so that revision B reads SIGNOFF OPEN; every other check and script of revision B passes. The clone was fast-forwarded once during that run, to a commit that changed only the ECO stage's last session before that session ran, as the record states. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
+Release 1.0 (`doc/release.rst`) is commit 318ab41, and its figures come from one `make signoff` of a clean clone (runs a21 and b9, record `runs/a21_b9_release.rst`): SIGNOFF PASS for `mau-A`, and SIGNOFF FAIL for `mau-B` on one hold endpoint, 6.9 ps short at FF on a scan input (`scan_in[5]` to `pipeline.match[2].bank.read_key[4]`). The clone was fast-forwarded once during that run, to a commit that changed only the ECO stage's last session before that session ran, as the record states.
+
+Since release 1.0 (record `runs/a22_b10_a23_eco_order.rst`), the ECO stage reads the extraction before the constraints and again after each repair, and applies its flavour swaps by the database alone (commits 3e2ee5c, 6778f06 and 63bbedb). **Revision B is signed off in run b10**: SIGNOFF PASS for `mau-B`, 27 checks, every project script passing, hold +8.4 ps at FF. **Revision A is signed off in run a23**: SIGNOFF PASS for `mau-A`, 28 checks, every project script passing, setup +7.6 ps and hold +9.9 ps; run a23 is the ECO's last two sessions of commit 63bbedb, the finish stage and the GDS run again on run a22's ECO-routed database, after run a22's sign-off had failed on five nets whose wires the old swap session removed. Run b10's clone was fast-forwarded before its ECO stage to commit 6778f06. **No `make signoff` from a clean clone has yet given SIGNOFF PASS for both revisions**, so neither revision is released as signed off; `signoff/pending` is empty. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
 
 ## Targets and results
 
-Figures are from runs a21 (A) and b9 (B) of commit 318ab41, sign-off after detailed routing and the ECO stage, unless named otherwise.
+Figures are those of release 1.0, from runs a21 (A) and b9 (B) of commit 318ab41, sign-off after detailed routing and the ECO stage, unless named otherwise. Runs a22, b10 and a23 (commits 6778f06 and 63bbedb) placed and routed both revisions to the same databases before the ECO; after it, sign-off read revision A at setup +7.6 ps (+166.2 ps at TT), hold +9.9 ps at FF, +18.4 ps at TT and +25.4 ps at SS, 103,682 placed cells, `clk` port registers 23.7 ps from the mean (run a23), and revision B at setup +13.7 ps (+166.5 ps at TT), hold +8.4 ps at FF, +14.5 ps at TT and +16.7 ps at SS, clock slew 43.7 ps, static drop 2.88% at 168.8 mW, 102,955 placed cells, `clk` port registers 22.4 ps from the mean (run b10).
 
 | target | specification | revision A (a21) | revision B (b9) |
 |---|---|---|---|
@@ -36,9 +38,9 @@ SRAM timing and power rest on the kit's typical-only views, so every figure that
 
 ## Open items and known weaknesses
 
-* Revision B misses hold by 6.9 ps at FF on one scan input, `scan_in[5]` to `pipeline.match[2].bank.read_key[4]`. That flop hangs on the copy of a leaf driver that the clock-tree stage places among register clock pins far from their driver (the fix of run b8's 97.2 ps clock slew), and its clock arrives 62 ps after the input delay's reference. The ECO's own extraction read +4.8 ps there, and the path holds only R cells, so no flavour swap can slow it. A fix needs another ECO with routing.
-* The ECO's sessions read hold 11.7 ps better than sign-off on revision B's endpoint above (+4.8 against -6.9 ps at FF), while the final SPEF timed one corner at a time reads -6.9 ps as sign-off does. The input delay of `scan_in` counts from a register's clock pin, and the probable cause, not yet shown, is that the ECO's sessions load the slow and the fast corner together, so that the reference takes a slow latency at the fast corner (the trap that the sign-off command's notes name for forwarded clocks). Until the ECO judges hold one corner at a time, its 10 ps margin does not cover such endpoints.
-* Revision A's routed layout had 85 pins over the slew limit before the ECO (run a20: none); the ECO repaired them, and their cause after detailed routing was not looked for.
+* No clean `make signoff` has given both revisions SIGNOFF PASS: revision B passed in run b10, whose clone was fast-forwarded before its ECO, and revision A in run a23, a rerun of the ECO's last sessions on run a22's routed database.
+* The ECO's sessions load the database without the flow's list of cells not to use, so hold repair placed HB4xp67 delay cells, which the platform bars elsewhere to ease congestion: 93 in revision A (run a22) and 50 in revision B (run b10), none before the ECO. They route clean, and every sign-off check passed with them.
+* Revision A's routed layout has 85 pins over the slew limit before the ECO (runs a21 and a22): two nets from placement buffers `place24498` and `place24502` (BUFx3 at x = 344 and 348 um) each reach nine of their twelve loads at x = 231 to 244 um, 38 fF extracted and 480 ps at SS. Their pins are the same from placement to detailed routing, so no repair before the ECO changed them; the ECO buffers them.
 * The Liberty views are optimistic against flat timing by up to 49.6 ps on input setup, 46.9 ps on input hold and 29.3 ps on output hold (runs a21 and b9; the tool leaves the derates out of the model), which the integration notes give as margins.
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset, the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
