@@ -51,10 +51,16 @@ $(flow_results)/6_final.gds: $(flow_stamps)/finish.done
 	$(flow_orfs) do-gds
 
 # sign-off
-# Both revisions run, each with its own configuration. A failed flow stops the run, so
-# that no check judges an older database. Every later step runs, and the target fails if
-# any of them fails.
+# Both revisions run, each with its own configuration. Each step runs once every step that
+# it reads has passed: both flows after revision A's synthesis, which both lay out, and each
+# revision's sign-off run and its own checks as soon as that revision's flow has ended, so
+# that revision B's sign-off and checks run while revision A is still in its flow. The
+# x-propagation check needs the RTL alone and runs beside the flows, and the pin comparison
+# waits for both flows. A failed synthesis or flow stops every step that reads it, so that
+# no check judges an older database; such a step is listed as NOT RUN. Every other step
+# runs, and the target fails if any step did not pass. SIGNOFF_JOBS steps run at once.
 SIGNOFF_REVISIONS ?= A B
+SIGNOFF_JOBS ?= 4
 SIGNOFF_WORK := build/signoff/checks
 signoff_config_A := $(SIGNOFF_CONFIG)
 signoff_config_B := build/signoff/mau-B.toml
@@ -68,15 +74,21 @@ build/signoff/mau-B.toml: $(SIGNOFF_CONFIG)
 	  -e 's|"signoff/power_A.toml"|"signoff/power_B.toml"|' \
 	  -e 's|^name = "mau-A"|name = "mau-B"|' \
 	  -e 's|build/flow/A/results/asap7/mau/base/6_final|build/flow/B/results/asap7/mau/base/6_final|' $< > $@
-# Steps joined by '+' run side by side, each with its own log and verdict row: both
-# revisions' flows after revision A's synthesis, which both lay out, and both sign-off runs.
-signoff_revision_group = $(subst $(eval) ,+,$(foreach revision,$(SIGNOFF_REVISIONS),$(1)-$(revision)))
-signoff_steps = signoff-synth $(call signoff_revision_group,signoff-flow) $(call signoff_revision_group,signoff-run) \
-	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-scan-$(revision)) \
-	signoff-xprop \
-	$(foreach revision,$(SIGNOFF_REVISIONS),signoff-utilization-$(revision) signoff-skew-$(revision) \
-	  signoff-vt-$(revision) signoff-floorplan-$(revision)) \
-	signoff-pins
+# The steps in the order of the verdict table, and what each one reads.
+signoff_revision_checks = signoff-scan signoff-utilization signoff-skew signoff-vt signoff-floorplan
+signoff_steps = signoff-synth $(addprefix signoff-flow-,$(SIGNOFF_REVISIONS)) \
+	$(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
+	$(foreach revision,$(SIGNOFF_REVISIONS),$(addsuffix -$(revision),$(signoff_revision_checks))) \
+	signoff-xprop signoff-pins
+signoff_needs_signoff-xprop := signoff-synth
+signoff_needs_signoff-pins := $(addprefix signoff-flow-,$(SIGNOFF_REVISIONS))
+$(foreach revision,$(SIGNOFF_REVISIONS),\
+  $(eval signoff_needs_signoff-flow-$(revision) := signoff-synth)\
+  $(eval signoff_needs_signoff-run-$(revision) := signoff-flow-$(revision))\
+  $(foreach check,$(signoff_revision_checks),$(eval signoff_needs_$(check)-$(revision) := signoff-flow-$(revision))))
+# Synthesis and the flows stop what reads them when they fail; the other steps record a
+# failure and let the rest go on.
+signoff_stopping = signoff-synth $(addprefix signoff-flow-,$(SIGNOFF_REVISIONS))
 
 # The machine's memory in use is sampled every 10 s, since the largest single process
 # does not show two routers side by side.
@@ -85,7 +97,7 @@ signoff:
 	@rm -f $(SIGNOFF_WORK)/verdicts.txt
 	@{ while sleep 10; do awk '/MemTotal/ {t = $$2} /MemAvailable/ {a = $$2} END {print int((t - a) / 1024)}' /proc/meminfo; done \
 	    > $(SIGNOFF_WORK)/memory.txt & } ; sampler=$$!; \
-	  /usr/bin/time -v -o build/signoff/make_signoff.time $(MAKE) --no-print-directory signoff-steps; \
+	  /usr/bin/time -v -o build/signoff/make_signoff.time $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-steps; \
 	  status=$$?; \
 	  kill $$sampler; \
 	  echo; \
@@ -97,39 +109,43 @@ signoff:
 	  cat $(SIGNOFF_WORK)/verdicts.txt; \
 	  exit $$status
 
+# Each step leaves its log, its time and a status file. The scheduler runs with -k, so a
+# stopping step's failure ends only the steps that read it; the table then reads every
+# step in order, and a step without a status was not run.
 signoff-steps:
-	@failed=0; stop=""; \
-	for group in $(signoff_steps); do \
-	  steps=$$(echo $$group | tr + ' '); \
-	  if [ -n "$$stop" ]; then \
-	    for step in $$steps; do \
-	      printf '%-24s %-8s %9s %9s  %s\n' $$step "NOT RUN" - - "$$stop" >> $(SIGNOFF_WORK)/verdicts.txt; \
-	    done; \
+	@mkdir -p $(SIGNOFF_WORK)
+	@rm -f $(foreach step,$(signoff_steps),$(SIGNOFF_WORK)/$(step).status $(SIGNOFF_WORK)/$(step).start)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-step-,$(signoff_steps)) || true
+	@failed=0; \
+	for step in $(signoff_steps); do \
+	  log=$(SIGNOFF_WORK)/$$step.log; \
+	  if [ ! -s $(SIGNOFF_WORK)/$$step.status ]; then \
+	    failed=1; \
+	    printf '%-24s %-8s %9s %9s  %s\n' $$step "NOT RUN" - - "a step that it reads failed" >> $(SIGNOFF_WORK)/verdicts.txt; \
 	    continue; \
 	  fi; \
-	  pids=""; \
-	  for step in $$steps; do \
-	    log=$(SIGNOFF_WORK)/$$step.log; \
-	    echo "signoff: $$step, log in $$log"; \
-	    { if /usr/bin/time -f "%e %M" -o $(SIGNOFF_WORK)/$$step.time $(MAKE) --no-print-directory $$step > $$log 2>&1; \
-	      then echo PASS; else echo FAIL; fi > $(SIGNOFF_WORK)/$$step.status; } & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  wait $$pids; \
-	  for step in $$steps; do \
-	    log=$(SIGNOFF_WORK)/$$step.log; \
-	    verdict=$$(cat $(SIGNOFF_WORK)/$$step.status); \
-	    [ $$verdict = PASS ] || failed=1; \
-	    summary=$$(grep -E '^(SIGNOFF [A-Z]+|[a-z_ -]+: (PASS|FAIL))' $$log | tail -1); \
-	    [ -n "$$summary" ] || summary=$$(grep -v '^\s*$$' $$log | tail -1); \
-	    case "$$summary" in "SIGNOFF "*) verdict=$$(echo "$$summary" | sed 's/^SIGNOFF \([A-Z]*\).*/\1/');; esac; \
-	    case $$step in signoff-synth|signoff-flow*) [ $$verdict = PASS ] || stop="$$step failed";; esac; \
-	    read seconds kilobytes < <(tail -1 $(SIGNOFF_WORK)/$$step.time); \
-	    printf '%-24s %-8s %9.0f %9.0f  %s\n' $$step $$verdict $$seconds $$((kilobytes / 1024)) "$$summary" \
-	      >> $(SIGNOFF_WORK)/verdicts.txt; \
-	  done; \
+	  verdict=$$(cat $(SIGNOFF_WORK)/$$step.status); \
+	  [ $$verdict = PASS ] || failed=1; \
+	  summary=$$(grep -E '^(SIGNOFF [A-Z]+|[a-z_ -]+: (PASS|FAIL))' $$log | tail -1); \
+	  [ -n "$$summary" ] || summary=$$(grep -v '^\s*$$' $$log | tail -1); \
+	  case "$$summary" in "SIGNOFF "*) verdict=$$(echo "$$summary" | sed 's/^SIGNOFF \([A-Z]*\).*/\1/');; esac; \
+	  read seconds kilobytes < <(tail -1 $(SIGNOFF_WORK)/$$step.time); \
+	  printf '%-24s %-8s %9.0f %9.0f  %s\n' $$step $$verdict $$seconds $$((kilobytes / 1024)) "$$summary" \
+	    >> $(SIGNOFF_WORK)/verdicts.txt; \
 	done; \
 	exit $$failed
+
+.SECONDEXPANSION:
+# One step: it runs in a make of its own without the scheduler's job slots, so that the
+# flow's stages keep their order and their thread counts.
+signoff-step-%: $$(addprefix signoff-step-,$$(signoff_needs_$$*))
+	@log=$(SIGNOFF_WORK)/$*.log; \
+	echo "signoff: $*, log in $$log, started $$(date -u +%H:%M:%S)"; \
+	date -u +%s > $(SIGNOFF_WORK)/$*.start; \
+	if /usr/bin/time -f "%e %M" -o $(SIGNOFF_WORK)/$*.time $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j1 --no-print-directory $* > $$log 2>&1; \
+	then echo PASS; else echo FAIL; fi > $(SIGNOFF_WORK)/$*.status; \
+	echo "signoff: $* $$(cat $(SIGNOFF_WORK)/$*.status) at $$(date -u +%H:%M:%S)"; \
+	case " $(signoff_stopping) " in *" $* "*) [ "$$(cat $(SIGNOFF_WORK)/$*.status)" = PASS ];; esac
 
 signoff-synth:
 	$(MAKE) --no-print-directory FLOW_REVISION=A synth
