@@ -174,7 +174,7 @@ Each corner's model is written by OpenSTA's ``write_timing_model`` in a session 
 
 The model differs from flat timing of the same layout in three known ways. The tool sets the timing derates aside while it writes the model, so the 5% derates on the data path and on the capture clock are missing from the input checks. Each clock-to-output arc holds the late arrival only, which hold analysis then takes as the early one. The resets ``rst_n`` and ``rp_rst_n`` are bounded in the block by ``set_max_delay -ignore_clock_latency``, which the model can only hold as a setup check against the clock, so it credits them the insertion delay that the bound leaves out.
 
-``make views-compare`` measures these differences. For each revision and corner it times the database flat and the model in place of the block, each under the constraints that the model was written from and on the same parasitics, and gives the worst slack from and to each port group. Port delays count from the clock port in both, since the model has no register to refer them to, so those slacks are not sign-off's. On the databases of release 1.0 (runs a21 and b9; revision B is not signed off), the model was optimistic by at most the following.
+``make views-compare`` measures these differences. For each revision and corner it times the database flat and the model in place of the block, each under the constraints that the model was written from and on the same parasitics, and gives the worst slack from and to each port group. Port delays count from the clock port in both, since the model has no register to refer them to, so those slacks are not sign-off's. On the databases of release 1.1 (runs a24 and b11), the model was optimistic by at most the following.
 
 .. list-table::
    :header-rows: 1
@@ -184,22 +184,22 @@ The model differs from flat timing of the same layout in three known ways. The t
      - model optimistic by
      - where
    * - inputs, setup
-     - 49.6 ps
-     - revision A, SS, ``scan_in``. The functional ports took 15.7 to 47.4 ps, the most at SS on ``hv_out_ready``.
+     - 49.7 ps
+     - revision A, SS, ``scan_in``. The functional ports took 15.6 to 47.4 ps, the most at SS on ``hv_out_ready``.
    * - inputs, hold
-     - 46.9 ps
+     - 47.0 ps
      - revision A, SS, ``hv_out_ready``
    * - outputs, setup
      - 1.9 ps
      - revision B, SS, ``scan_out``, and at most 0.5 ps on the functional ports
    * - outputs, hold
-     - 29.3 ps
+     - 29.4 ps
      - revision A, SS, the counter lanes
    * - resets, setup
-     - 664.9 ps
+     - 666.3 ps
      - revision A, SS, ``rst_n``
 
-On runs a18 and b7, with the derates left out of both sessions (revision B at SS), the model's input checks matched flat timing to 0.1 ps, and the hold of its outputs stayed 15.9 to 30.1 ps optimistic; that trial was not repeated on runs a21 and b9. A top level that times the block by its model should therefore keep at least the figures above as margin on the block's input paths and on the hold of its output paths, or time those paths flat with the block's netlist and parasitics. The reset bounds are held by the block's own sign-off and do not carry over to the model.
+On runs a18 and b7, with the derates left out of both sessions (revision B at SS), the model's input checks matched flat timing to 0.1 ps, and the hold of its outputs stayed 15.9 to 30.1 ps optimistic; that trial was not repeated on runs a21, b9, a24 and b11. A top level that times the block by its model should therefore keep at least the figures above as margin on the block's input paths and on the hold of its output paths, or time those paths flat with the block's netlist and parasitics. The reset bounds are held by the block's own sign-off and do not carry over to the model.
 
 Figures of the final layouts
 ----------------------------

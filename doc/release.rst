@@ -1,6 +1,36 @@
 Strawberry-MAU releases
 =======================
 
+Release 1.1
+-----------
+
+Commit 63bbedb, tag ``v1.1``. Both revisions are signed off.
+
+What ships
+~~~~~~~~~~
+
+As in release 1.0, for each revision, built by ``make signoff`` and ``make views`` from the release commit and not committed: the routed database, the GDS, the LEF abstract, the netlist with scan (plain and with power pins), the SPEF of each corner, a Liberty view for each of SS, TT and FF, and the SDC of modes ``func`` and ``shift``, under ``build/flow/A``, ``build/flow/B``, ``build/views/A`` and ``build/views/B``. The Strawberry-MAU integration notes describe them, with the figures of this release.
+
+Run
+~~~
+
+One ``make signoff`` of a clean clone of commit 63bbedb, with no hand step and no change to the clone during the run: runs a24 (revision A) and b11 (revision B), record ``runs/a24_b11_clean_release.rst``. It started at 15:49:31 UTC on a replacement of the build machine (15 cores, 48 GB, 32 GB of swap) and took 5:20:59. The largest single process peaked at 24.0 GB, and the machine's memory in use at 44.9 GB, with the views and the integration report run beside the sign-off runs.
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS mau-A: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mau-B: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's scripts passed for both revisions: scan shift, four-state reset, utilization, port-register skew (23.7 and 22.4 ps against 30), SLVT share (16.0% and 15.4%), floorplan with power sources, and the pin comparison. Setup is +7.6 and +13.7 ps at SS, and hold +9.9 and +8.4 ps at FF. The lock check is not applicable in a clone, which has no locked limits beside it.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. The known weaknesses that the README lists stand: the ECO's hold repair uses HB4xp67 delay cells, which the flow bars elsewhere (93 in revision A, 50 in revision B); the Liberty views are optimistic against flat timing by the margins that the integration notes give (up to 49.7 ps on input setup); the SRAMs have typical-only views and no layout, so every figure that involves them is an estimate.
+
 Release 1.0
 -----------
 

@@ -38,12 +38,14 @@ b9     318ab41     f9a295d  sign-off  +21.3        0.0         -6.9       0     
 a22    6778f06     f9a295d  sign-off  +7.6         0.0         +9.9       0         0 (iter. 8)   not kept
 b10    6778f06     f9a295d  sign-off  +13.7        0.0         +8.4       0         0 (iter. 9)   not kept
 a23    63bbedb     f9a295d  sign-off  +7.6         0.0         +9.9       0         0 (iter. 8)   not kept
+a24    63bbedb     f9a295d  sign-off  +7.6         0.0         +9.9       0         0 (iter. 8)   13,736
+b11    63bbedb     f9a295d  sign-off  +13.7        0.0         +8.4       0         0 (iter. 9)   13,703
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
 -------
 
-``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a21, rows named mau-A; revision B's rows, named mau-B, by its run b9). The next whole run is compared with it.
+``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a24, rows named mau-A; revision B's rows, named mau-B, by its run b11). The next whole run is compared with it.
 
 * a1: first placement of the full design, ``a1_first_placement.rst``
 * a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
@@ -68,4 +70,5 @@ Records
 * a20 and b8: the outline re-derived for 42% (560 x 118.26 um), both revisions from the floorplan through the ECO stage to ``make signoff``, and a second ECO round that was not taken, ``a20_new_outline.rst``
 * a21 and b9: the clean ``make signoff`` of release 1.0 (commit 318ab41), with the spine, far-pin and ECO changes that answer runs a20 and b8's misses, ``a21_b9_release.rst``
 * a22, b10 and a23: a clean ``make signoff`` whose clone was fast-forwarded before the ECO stage to the ECO's new session order (revision B signed off; revision A failed on five nets whose wires the flavour-swap session removed), and run a23, the ECO's last sessions split in two and run again on run a22's routed database (revision A signed off), ``a22_b10_a23_eco_order.rst``
+* a24 and b11: the clean ``make signoff`` of release 1.1 (commit 63bbedb) on a replacement build machine, both revisions signed off, ``a24_b11_clean_release.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.

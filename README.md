@@ -2,29 +2,27 @@
 
 Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, 560 x 118.26 um, and revision B, whose east edge lies 5% of that length further west.
 
-![Revision A of release 1.0 after the ECO stage (run a21)](runs/a21_route.png)
+![Revision A of release 1.1 after the ECO stage (run a24)](runs/a24_route.png)
 
-Release 1.0 (`doc/release.rst`) is commit 318ab41, and its figures come from one `make signoff` of a clean clone (runs a21 and b9, record `runs/a21_b9_release.rst`): SIGNOFF PASS for `mau-A`, and SIGNOFF FAIL for `mau-B` on one hold endpoint, 6.9 ps short at FF on a scan input (`scan_in[5]` to `pipeline.match[2].bank.read_key[4]`). The clone was fast-forwarded once during that run, to a commit that changed only the ECO stage's last session before that session ran, as the record states.
-
-Since release 1.0 (record `runs/a22_b10_a23_eco_order.rst`), the ECO stage reads the extraction before the constraints and again after each repair, and applies its flavour swaps by the database alone (commits 3e2ee5c, 6778f06 and 63bbedb). **Revision B is signed off in run b10**: SIGNOFF PASS for `mau-B`, 27 checks, every project script passing, hold +8.4 ps at FF. **Revision A is signed off in run a23**: SIGNOFF PASS for `mau-A`, 28 checks, every project script passing, setup +7.6 ps and hold +9.9 ps; run a23 is the ECO's last two sessions of commit 63bbedb, the finish stage and the GDS run again on run a22's ECO-routed database, after run a22's sign-off had failed on five nets whose wires the old swap session removed. Run b10's clone was fast-forwarded before its ECO stage to commit 6778f06. **No `make signoff` from a clean clone has yet given SIGNOFF PASS for both revisions**, so neither revision is released as signed off; `signoff/pending` is empty. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
+Release 1.1 (`doc/release.rst`) is commit 63bbedb, and its figures come from one `make signoff` of a clean clone of that commit, with no hand step and no change to the clone during the run (runs a24 and b11, record `runs/a24_b11_clean_release.rst`). **Both revisions are signed off**: SIGNOFF PASS for `mau-A` and for `mau-B`, and every project script passes (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, and the pin comparison). `signoff/pending` is empty. Since release 1.0 (commit 318ab41, runs a21 and b9, where revision B missed hold by 6.9 ps on one scan input), the ECO stage reads the extraction before the constraints and again after each repair, and applies its flavour swaps by the database alone (commits 3e2ee5c, 6778f06 and 63bbedb; record `runs/a22_b10_a23_eco_order.rst`). A later commit, 70e96c9, changes only the order in which `make signoff` starts its steps, so that each revision's sign-off run and checks start when its own flow ends; it was tried with stub steps and has not yet run whole. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
 
 ## Targets and results
 
-Figures are those of release 1.0, from runs a21 (A) and b9 (B) of commit 318ab41, sign-off after detailed routing and the ECO stage, unless named otherwise. Runs a22, b10 and a23 (commits 6778f06 and 63bbedb) placed and routed both revisions to the same databases before the ECO; after it, sign-off read revision A at setup +7.6 ps (+166.2 ps at TT), hold +9.9 ps at FF, +18.4 ps at TT and +25.4 ps at SS, 103,682 placed cells, `clk` port registers 23.7 ps from the mean (run a23), and revision B at setup +13.7 ps (+166.5 ps at TT), hold +8.4 ps at FF, +14.5 ps at TT and +16.7 ps at SS, clock slew 43.7 ps, static drop 2.88% at 168.8 mW, 102,955 placed cells, `clk` port registers 22.4 ps from the mean (run b10).
+Figures are from runs a24 (A) and b11 (B) of commit 63bbedb, sign-off after detailed routing and the ECO stage, unless named otherwise.
 
-| target | specification | revision A (a21) | revision B (b9) |
+| target | specification | revision A (a24) | revision B (b11) |
 |---|---|---|---|
-| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +5.1 ps; +164.4 ps at TT | +21.3 ps; +166.7 ps at TT |
-| hold | met at every corner with 10 ps uncertainty | +7.7 ps at FF, +18.4 ps at TT, +24.3 ps at SS | -6.9 ps at FF on 1 of 24,193 endpoints (`scan_in[5]`), +3.6 ps at TT, +8.8 ps at SS |
-| clock slew | 60 ps at TT | 52.3 ps | 43.6 ps |
+| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +7.6 ps; +166.2 ps at TT | +13.7 ps; +166.5 ps at TT |
+| hold | met at every corner with 10 ps uncertainty | +9.9 ps at FF, +18.4 ps at TT, +25.4 ps at SS | +8.4 ps at FF, +14.5 ps at TT, +16.7 ps at SS |
+| clock slew | 60 ps at TT | 52.3 ps | 43.7 ps |
 | pin slew and capacitance | Liberty limits at every corner | met | met |
-| port-register skew | within 30 ps of the mean arrival at every corner | `clk` 24.6 ps at SS, `rp_clk` 13.4 ps (`make check-skew`) | `clk` 22.4 ps at SS |
+| port-register skew | within 30 ps of the mean arrival at every corner | `clk` 23.7 ps at SS, `rp_clk` 13.5 ps at TT and FF (`make check-skew`) | `clk` 22.4 ps at SS |
 | register port `rp_clk` | 10 ns, asynchronous | met | met |
 | latency, one and two passes | at most 10 and 17 cycles | 9 and 17 cycles (bench `test=workload`) | the same netlist |
 | throughput, no chaining and every vector chaining | 999 and 499 vectors per 1000 cycles or more | 1000 and 500 | the same netlist |
 | die area | 65,500 to 66,800 um2 (B: 0.95 times) | 66,226 um2 | 62,914 um2 |
 | utilization at floorplan | 42% (B: 42 / 0.95) | 41.9% (`make check-utilization`) | 44.2% |
-| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis, 103,668 placed | 102,936 placed |
+| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis, 103,682 placed | 102,955 placed |
 | revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged, 62 east pins in order (`make check-pins`) | |
 | SLVT share | at most 32% of cells | 16.0% | 15.4% |
 | scan | full scan, 16 chains, chain 15 on `rp_clk` | 64 bits through all 16 chains of the final netlist, longest 737 flops | the same |
@@ -33,15 +31,15 @@ Figures are those of release 1.0, from runs a21 (A) and b9 (B) of commit 318ab41
 | coverage | 90% of lines and branches | 100% and 100% | |
 | mutants | 85% and 70% caught | 100% and 85% caught, three control survivors that no output shows | |
 
-SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. The clean `make signoff` took 4:46:44 on this machine (15 cores, 48 GB): synthesis 3 minutes, then both flows side by side (3.8 and 3.6 hours; detailed routing 97 and 94 minutes, the ECO 42 minutes each), both sign-off runs side by side (44 and 42 minutes) and the scripts (10 minutes). The machine's memory in use peaked at 37.1 GB during the flows, and at 47.1 GB while the sign-off runs and the hand-off views, run beside them outside `make signoff`, ran together.
+SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. The clean `make signoff` of release 1.1 (runs a24 and b11) took 5:20:59 on a replacement of the build machine (15 cores, 48 GB, 32 GB of swap), whose single-threaded stages ran about 1.5 times slower than those of release 1.0's machine: synthesis 4 minutes, then both flows side by side (4.3 and 4.0 hours; detailed routing 92 minutes each, the ECO 52 and 50 minutes), both sign-off runs side by side (42 and 44 minutes) and the scripts (15 minutes). The largest single process peaked at 24.0 GB (revision A's detailed router), and the machine's memory in use at 44.9 GB, with the hand-off views, their comparison and the integration report run beside the sign-off runs outside `make signoff`.
 
 
 ## Open items and known weaknesses
 
-* No clean `make signoff` has given both revisions SIGNOFF PASS: revision B passed in run b10, whose clone was fast-forwarded before its ECO, and revision A in run a23, a rerun of the ECO's last sessions on run a22's routed database.
-* The ECO's sessions load the database without the flow's list of cells not to use, so hold repair placed HB4xp67 delay cells, which the platform bars elsewhere to ease congestion: 93 in revision A (run a22) and 50 in revision B (run b10), none before the ECO. They route clean, and every sign-off check passed with them.
-* Revision A's routed layout has 85 pins over the slew limit before the ECO (runs a21 and a22): two nets from placement buffers `place24498` and `place24502` (BUFx3 at x = 344 and 348 um) each reach nine of their twelve loads at x = 231 to 244 um, 38 fF extracted and 480 ps at SS. Their pins are the same from placement to detailed routing, so no repair before the ECO changed them; the ECO buffers them.
-* The Liberty views are optimistic against flat timing by up to 49.6 ps on input setup, 46.9 ps on input hold and 29.3 ps on output hold (runs a21 and b9; the tool leaves the derates out of the model), which the integration notes give as margins.
+* `make signoff` of commit 70e96c9 and later starts each revision's sign-off run and checks when its flow ends; that order has run with stub steps only, and release 1.1's run used the order of commit 63bbedb.
+* The ECO's sessions load the database without the flow's list of cells not to use, so hold repair placed HB4xp67 delay cells, which the platform bars elsewhere to ease congestion: 93 in revision A and 50 in revision B (runs a22, b10, a24 and b11), none before the ECO. They route clean, and every sign-off check passed with them.
+* Revision A's routed layout has 85 pins over the slew limit before the ECO (runs a21, a22 and a24): two nets from placement buffers `place24498` and `place24502` (BUFx3 at x = 344 and 348 um) each reach nine of their twelve loads at x = 231 to 244 um, 38 fF extracted and 480 ps at SS. Their pins are the same from placement to detailed routing, so no repair before the ECO changed them; the ECO buffers them.
+* The Liberty views are optimistic against flat timing by up to 49.7 ps on input setup, 47.0 ps on input hold and 29.4 ps on output hold (runs a24 and b11; the tool leaves the derates out of the model), which the integration notes give as margins.
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset, the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
@@ -92,7 +90,7 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make signoff` | for revisions A and B side by side: the flow from a clean checkout to GDS, the whole sign-off runs with `--record` (`mau-A`, and `mau-B` generated from it), and the project's own checks, with wall time, the largest process and the machine's peak memory. Each revision's sign-off run and checks start when its own flow ends, four steps at most at once (`SIGNOFF_JOBS`); a failed synthesis or flow leaves the steps that read it NOT RUN |
 | `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
 | `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
-| `make integration-report RUN="a21 and b9"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
+| `make integration-report RUN="a24 and b11"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
 | `make image` | the layout picture of a database |
 | `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad` | the project's own checks |
 
