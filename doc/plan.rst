@@ -368,6 +368,30 @@ Vector registers
 
 Every pipeline copy of the header vector (the three input buffer entries, XB, the return register, HS, EM, CM, RS, AD, OP and the two output buffer entries) is placed in its container's pin column before global placement and held there while the placer runs. The thirteen copies are stacked from the input buffer at the south edge to the output buffer under the macro row, each as two rows of eight registers with gaps between them for their wiring, and the placer then arranges the gathers, hashes, ALUs and control around them. Left free, these registers drifted 40 to 80 um from their columns towards the middle of the length (run a7), so every pass-through stage crossed the middle, where global routing overflowed. Legalization and repair may move them after global placement.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cell groups let a functional fix found after the base layers are made be built by a change of metal and via layers alone. Each group holds one cell of each function that such a fix usually needs, taken from the netlist's own cells:
+
+========= ======================= ===============================
+function  cell                    pins tied low
+========= ======================= ===============================
+inverter  ``INVx1_ASAP7_75t_R``   A
+buffer    ``BUFx2_ASAP7_75t_R``   A
+NAND      ``NAND2x1_ASAP7_75t_R`` A, B
+NOR       ``NOR2x1_ASAP7_75t_R``  A, B
+AOI       ``AOI22x1_ASAP7_75t_R`` A1, A2, B1, B2
+OAI       ``OAI22x1_ASAP7_75t_R`` A1, A2, B1, B2
+XOR       ``XOR2x2_ASAP7_75t_R``  A, B
+mux       ``AO22x1_ASAP7_75t_R``  A1, A2, B1, B2
+flop      ``SDFHx1_ASAP7_75t_L``  CLK, D, SE, SI
+tie       ``TIELOx1_ASAP7_75t_L`` drives the group's inputs
+========= ======================= ===============================
+
+Every input of a group is on its own tie-low cell and every output is open. The groups are added after global placement and legalized with the rest, are kept out of the scan chains, and are marked so that no repair sizes, buffers or removes them. The flop is the exception to the last rule, because the tree builder stops on a flop that it may not touch; its clock pin is tied, so no tree reaches it.
+
+The distance from any standard-cell site to the nearest group follows from the wire that a late fix can afford at SS. A fix that passes a net through a spare gate adds the gate and a detour to the group and back. A one-drive cell at SS adds 6.4 ps for each fF of load, and the wire values that the flow repairs with are 0.217 fF and 35.5 ohm per um, so a group ``d`` um away adds about ``21 + 2.8 d`` ps, where the wire's own RC stays below 2 ps at these lengths. A budget of 80 ps, a twelfth of the cycle left after the 30 ps of uncertainty, allows 21 um, and the groups are placed so that every site lies within 20 um, Manhattan distance. A group then serves the diamond of 800 um2 around it. The logic band and the eleven pin channels hold about 45,000 um2 of rows, so a tiling of diamonds needs 56 groups, and the channels, 12 and 18 um wide, and the rows along the macros need more. The flow lays a lattice of diamonds over the rows, 3 um inside the reach, and adds a group at the site farthest from every group until all lie within 18.5 um. This gives 129 groups of ten cells in revision A, about 1.2% of the placed cells.
+
 Routing
 ~~~~~~~
 

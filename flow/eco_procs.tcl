@@ -10,6 +10,11 @@ proc eco_load {odb} {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db {*}[hier_options] $::env(RESULTS_DIR)/$odb
+  # The repairs choose from the same cells as every stage before them.
+  if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    error "eco: DONT_USE_CELLS is not set"
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
   if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
   }

@@ -32,12 +32,13 @@ flow_inputs_synth := $(flow_root)/flow/config.mk $(flow_root)/constraints/mau.sd
 flow_inputs_floorplan := $(flow_root)/flow/layout.mk $(flow_root)/flow/floorplan.tcl $(flow_root)/flow/pins.tcl \
 	$(flow_root)/flow/taps.tcl $(flow_root)/flow/pdn.tcl
 flow_inputs_place := $(flow_root)/flow/layout.mk $(flow_root)/flow/place_repair.tcl \
-	$(flow_root)/flow/vector_columns.tcl $(flow_root)/flow/vector_release.tcl
+	$(flow_root)/flow/vector_columns.tcl $(flow_root)/flow/vector_release.tcl $(flow_root)/flow/spares.tcl
 flow_inputs_cts := $(flow_root)/flow/layout.mk $(flow_root)/flow/cts_prepare.tcl $(flow_root)/flow/cts_repair.tcl \
 	$(flow_root)/flow/parasitics.tcl \
 	$(flow_root)/flow/clock_tree.tcl
-flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow_root)/flow/route_layers.tcl \
+flow_inputs_grt := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow_root)/flow/route_layers.tcl \
 	$(flow_root)/flow/parasitics.tcl
+flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk
 flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $(flow_root)/flow/eco_extract.tcl \
 	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/eco_report.tcl \
 	$(flow_root)/flow/eco_swap.tcl $(flow_root)/flow/eco_swap_apply.tcl \
@@ -45,7 +46,7 @@ flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $
 	$(flow_root)/constraints/mau.sdc
 flow_inputs_finish := $(flow_root)/flow/layout.mk $(flow_root)/flow/final_report.tcl
 
-flow_stages := synth floorplan place cts route eco finish
+flow_stages := synth floorplan place cts grt route eco finish
 
 .PHONY: $(flow_stages) flow-clean FORCE
 
@@ -101,9 +102,16 @@ $(flow_stamps)/cts.done: $(flow_stamps)/cts.inputs $(flow_stamps)/place.done
 # iteration, against 10 GB with jemalloc, on a machine of 48 GB.
 flow_jemalloc := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
-$(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/cts.done
+# Global and detailed routing have stamps of their own, so that a flow stopped in the
+# detailed router starts again from the global routes.
+$(flow_stamps)/grt.done: $(flow_stamps)/grt.inputs $(flow_stamps)/cts.done
+	$(flow_orfs) do-5_1_grt
+	touch $@
+
+$(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/grt.done
 	@test -f $(flow_jemalloc) || { echo "route: $(flow_jemalloc) is missing (install libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(flow_jemalloc) $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs)) do-route
+	LD_PRELOAD=$(flow_jemalloc) $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(flow_orfs)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The ECO stage repairs timing on the extracted routed layout and routes again what the

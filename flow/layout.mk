@@ -45,6 +45,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
+# Slew is repaired to 20% inside the Liberty limits on estimated wires. Two nets of
+# placement buffers, each reaching nine loads 110 um away, were estimated at 287 ps after
+# placement and extracted at 480 ps after routing, where only the ECO stage repaired them.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl

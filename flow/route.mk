@@ -9,3 +9,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # over 30 minutes each. What is left after 14 goes to the ECO stage, which reroutes the nets
 # under each marker.
 export DETAILED_ROUTE_END_ITERATION = 14
+
+# The router's violations are written after every iteration, so that the first
+# iteration's can be mapped against the placement. The other arguments are those that the
+# stock script gives this platform.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1

@@ -3,3 +3,5 @@
 foreach inst $::vector_registers {
   $inst setPlacementStatus PLACED
 }
+
+source [file join [file dirname [file normalize [info script]]] spares.tcl]

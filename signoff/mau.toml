@@ -10,6 +10,14 @@ synth = "build/flow/A/results/asap7/mau/base/1_synth.v"
 odb = "build/flow/A/results/asap7/mau/base/6_final.odb"
 gds = "build/flow/A/results/asap7/mau/base/6_final.gds"
 
+# Layout changes only sizes and buffers. Both revisions start from revision A's netlist
+# with scan.
+[frozen]
+start = "build/flow/A/results/asap7/mau/base/1_synth.v"
+keep = ["logic"]
+except = ["spare_*"]
+reason = "the spare groups and their tie cells are added in placement for metal-only changes, with every input tied low and every output open"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mau.sdc"]
