@@ -75,7 +75,8 @@ build/signoff/mau-B.toml: $(SIGNOFF_CONFIG)
 	  -e 's|^name = "mau-A"|name = "mau-B"|' \
 	  -e 's|build/flow/A/results/asap7/mau/base/6_final|build/flow/B/results/asap7/mau/base/6_final|' $< > $@
 # The steps in the order of the verdict table, and what each one reads.
-signoff_revision_checks = signoff-scan signoff-utilization signoff-skew signoff-vt signoff-floorplan
+signoff_revision_checks = signoff-scan signoff-utilization signoff-skew signoff-vt signoff-floorplan \
+	signoff-cells signoff-spares
 signoff_steps = signoff-synth $(addprefix signoff-flow-,$(SIGNOFF_REVISIONS)) \
 	$(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
 	$(foreach revision,$(SIGNOFF_REVISIONS),$(addsuffix -$(revision),$(signoff_revision_checks))) \
@@ -177,6 +178,12 @@ signoff-vt-%:
 signoff-floorplan-%:
 	$(MAKE) --no-print-directory check-power-sources CHECK_REVISION=$*
 	$(MAKE) --no-print-directory check-floorplan CHECK_REVISION=$* CHECK_STAGE=$(CHECK_FINAL)
+
+signoff-cells-%:
+	$(MAKE) --no-print-directory check-cells CHECK_REVISION=$*
+
+signoff-spares-%:
+	$(MAKE) --no-print-directory check-spares CHECK_REVISION=$*
 
 signoff-pins:
 	$(MAKE) --no-print-directory check-pins CHECK_STAGE=$(CHECK_FINAL)
