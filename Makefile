@@ -11,7 +11,7 @@ PLACED_ODB = build/flow/A/results/asap7/mau/base/3_place.odb
 .PHONY: help lint bench ci signoff docs image gds views views-revision signoff-steps signoff-synth signoff-xprop signoff-pins integration-report
 
 help:
-	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | views | views-compare | integration-report"
+	@echo "make lint | bench | model | synth floorplan place cts route finish gds | eco | ci | signoff | signoff-clean | views | views-compare | integration-report"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module mau \
@@ -89,20 +89,64 @@ $(foreach revision,$(SIGNOFF_REVISIONS),\
   $(foreach check,$(signoff_revision_checks),$(eval signoff_needs_$(check)-$(revision) := signoff-flow-$(revision))))
 # Synthesis and the flows stop what reads them when they fail; the other steps record a
 # failure and let the rest go on.
-signoff_stopping = signoff-synth $(addprefix signoff-flow-,$(SIGNOFF_REVISIONS))
+signoff_flows = signoff-synth $(addprefix signoff-flow-,$(SIGNOFF_REVISIONS))
+signoff_stopping = $(signoff_flows)
+
+# resumed runs
+# A stopped run is resumed by make signoff in the same clone. The flows always run and keep
+# each stage whose inputs are unchanged. Every other step takes over its earlier pass, with
+# its log and figures, when each file that it reads has the same SHA-256 sum as when it
+# passed (STEP.inputs beside STEP.status). A step that failed, was stopped, reads a changed
+# or missing file or has no list here runs again.
+
+# what each step reads
+# Besides the Makefile and scripts/checks.mk, a step reads tracked files and folders of the
+# repository and files of the flows' results. The documents and runs/signoff.csv, which
+# every sign-off run rewrites, are left out, but for the interface document that the
+# floorplan check reads. A sign-off run also reads the command's version, and runs again
+# if its report has changed since it passed, since make bench and make ci empty it.
+signoff_results = build/flow/$(1)/results/asap7/mau/base
+signoff_reads_signoff-run = design.json constraints model rtl signoff tb $(call signoff_results,A)/1_synth.v \
+	$(call signoff_results,$(1))/6_final.odb $(call signoff_results,$(1))/6_final.gds
+signoff_version_signoff-run = signoff --version
+signoff_writes_signoff-run = build/signoff/mau-$(1)/report.json
+signoff_reads_signoff-scan = flow model scripts/scan_chains.tcl tests/scan tests/xcheck/ICGx1_ASAP7_75t_R.v \
+	tests/xcheck/ICGx4_ASAP7_75t_R.v $(call signoff_results,$(1))/6_final.v
+signoff_reads_signoff-utilization = scripts/utilization.tcl $(call signoff_results,$(1))/2_floorplan.odb
+signoff_reads_signoff-skew = constraints scripts/clock_skew.tcl $(call signoff_results,$(1))/6_final.odb \
+	$(call signoff_results,$(1))/6_final.spef
+signoff_reads_signoff-vt = scripts/vt_share.tcl $(call signoff_results,$(1))/6_final.odb
+signoff_reads_signoff-floorplan = doc/interface.rst flow signoff/power_$(1).toml scripts/floorplan_check.tcl \
+	scripts/power_sources.tcl scripts/scan_chains.tcl scripts/utilization.tcl \
+	$(call signoff_results,$(1))/2_floorplan.odb $(call signoff_results,$(1))/6_final.odb
+# The cell and spare checks are taken to read every script and every final view of their
+# revision, since what they read is not settled yet.
+signoff_reads_signoff-cells = constraints flow scripts signoff $(call signoff_results,$(1))/2_floorplan.odb \
+	$(call signoff_results,$(1))/6_final.*
+signoff_reads_signoff-spares = $(signoff_reads_signoff-cells)
+signoff_reads_signoff-xprop = design.json model rtl tests/xcheck
+signoff_reads_signoff-pins = scripts/pin_compare.tcl $(call signoff_results,A)/6_final.odb \
+	$(call signoff_results,B)/6_final.odb
+
+# step names
+# A step's kind and revision: signoff-vt-B is signoff-vt of B, and signoff-pins has none.
+signoff_revision = $(filter $(SIGNOFF_REVISIONS),$(lastword $(subst -, ,$(1))))
+signoff_kind = $(patsubst %-$(call signoff_revision,$(1)),%,$(1))
+signoff_item = $(call $(1)_$(call signoff_kind,$(2)),$(call signoff_revision,$(2)))
 
 # The machine's memory in use is sampled every 10 s, since the largest single process
 # does not show two routers side by side.
 signoff:
 	@mkdir -p $(SIGNOFF_WORK)
-	@rm -f $(SIGNOFF_WORK)/verdicts.txt
-	@{ while sleep 10; do awk '/MemTotal/ {t = $$2} /MemAvailable/ {a = $$2} END {print int((t - a) / 1024)}' /proc/meminfo; done \
+	@rm -f $(SIGNOFF_WORK)/verdicts.txt $(SIGNOFF_WORK)/resumed.txt
+	@{ while :; do awk '/MemTotal/ {t = $$2} /MemAvailable/ {a = $$2} END {print int((t - a) / 1024)}' /proc/meminfo; sleep 10; done \
 	    > $(SIGNOFF_WORK)/memory.txt & } ; sampler=$$!; \
 	  /usr/bin/time -v -o build/signoff/make_signoff.time $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-steps; \
 	  status=$$?; \
 	  kill $$sampler; \
 	  echo; \
-	  sed -n -e 's/^\s*Elapsed (wall clock) time (h:mm:ss or m:ss): /wall time: /p' \
+	  resumed=$$(cat $(SIGNOFF_WORK)/resumed.txt 2> /dev/null); \
+	  sed -n -e 's/^\s*Elapsed (wall clock) time (h:mm:ss or m:ss): \(.*\)/wall time: \1'"$${resumed:+, $$resumed}"'/p' \
 	    -e 's/^\s*Maximum resident set size (kbytes): \(.*\)/peak memory: \1 kB (largest single process)/p' \
 	    build/signoff/make_signoff.time; \
 	  echo "peak memory in use: $$(sort -n $(SIGNOFF_WORK)/memory.txt | tail -1) MB (machine, sampled every 10 s)"; \
@@ -110,43 +154,123 @@ signoff:
 	  cat $(SIGNOFF_WORK)/verdicts.txt; \
 	  exit $$status
 
-# Each step leaves its log, its time and a status file. The scheduler runs with -k, so a
-# stopping step's failure ends only the steps that read it; the table then reads every
-# step in order, and a step without a status was not run.
+# Each step leaves its log, its time and a status file. An earlier run's status is set
+# aside first, as STEP.earlier, so that only the steps of this run have one. The scheduler
+# runs with -k, so a stopping step's failure ends only the steps that read it; the table
+# then reads every step in order, and a step without a status was not run. A step taken
+# over keeps the seconds and peak memory of the run that it comes from.
 signoff-steps:
 	@mkdir -p $(SIGNOFF_WORK)
-	@rm -f $(foreach step,$(signoff_steps),$(SIGNOFF_WORK)/$(step).status $(SIGNOFF_WORK)/$(step).start)
+	@for step in $(signoff_steps); do \
+	  record=$(SIGNOFF_WORK)/$$step; \
+	  rm -f $$record.taken $$record.stages; \
+	  [ ! -e $$record.status ] || mv -f $$record.status $$record.earlier; \
+	done
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-step-,$(signoff_steps)) || true
-	@failed=0; \
+	@failed=0; taken=0; kept=0; \
 	for step in $(signoff_steps); do \
-	  log=$(SIGNOFF_WORK)/$$step.log; \
-	  if [ ! -s $(SIGNOFF_WORK)/$$step.status ]; then \
+	  record=$(SIGNOFF_WORK)/$$step; \
+	  if [ ! -s $$record.status ]; then \
 	    failed=1; \
 	    printf '%-24s %-8s %9s %9s  %s\n' $$step "NOT RUN" - - "a step that it reads failed" >> $(SIGNOFF_WORK)/verdicts.txt; \
 	    continue; \
 	  fi; \
-	  verdict=$$(cat $(SIGNOFF_WORK)/$$step.status); \
+	  verdict=$$(cat $$record.status); \
 	  [ $$verdict = PASS ] || failed=1; \
-	  summary=$$(grep -E '^(SIGNOFF [A-Z]+|[a-z_ -]+: (PASS|FAIL))' $$log | tail -1); \
-	  [ -n "$$summary" ] || summary=$$(grep -v '^\s*$$' $$log | tail -1); \
+	  summary=$$(grep -E '^(SIGNOFF [A-Z]+|[a-z_ -]+: (PASS|FAIL))' $$record.log | tail -1); \
+	  [ -n "$$summary" ] || summary=$$(grep -v '^\s*$$' $$record.log | tail -1); \
 	  case "$$summary" in "SIGNOFF "*) verdict=$$(echo "$$summary" | sed 's/^SIGNOFF \([A-Z]*\).*/\1/');; esac; \
-	  read seconds kilobytes < <(tail -1 $(SIGNOFF_WORK)/$$step.time); \
+	  if [ -e $$record.stages ]; then \
+	    ran=$$(sed -n 's/^ran//p' $$record.stages); \
+	    if [ $$verdict = PASS ]; then \
+	      stages=$$(sed -n 's/^kept//p' $$record.stages); \
+	      kept=$$((kept + $$(wc -w <<< "$$stages"))); \
+	      summary="stages kept:$${stages:- none}; ran:$${ran:- none}"; \
+	    else \
+	      summary="stages ran:$${ran:- none}; failed: $$summary"; \
+	    fi; \
+	  fi; \
+	  if [ -s $$record.taken ]; then \
+	    taken=$$((taken + 1)); \
+	    summary="taken over, inputs unchanged since $$(cat $$record.taken): $$summary"; \
+	  fi; \
+	  read seconds kilobytes < <(tail -1 $$record.time); \
 	  printf '%-24s %-8s %9.0f %9.0f  %s\n' $$step $$verdict $$seconds $$((kilobytes / 1024)) "$$summary" \
 	    >> $(SIGNOFF_WORK)/verdicts.txt; \
 	done; \
+	if [ $$((taken + kept)) -gt 0 ]; then \
+	  echo "resumed (steps taken over: $$taken, flow stages kept: $$kept)" > $(SIGNOFF_WORK)/resumed.txt; \
+	fi; \
 	exit $$failed
 
+# one step
+# The step runs in a make of its own without the scheduler's job slots, so that the flow's
+# stages keep their order and their thread counts.
+signoff_execute = \
+	echo "signoff: $(1), log in $$record.log, started $$(date -u +%H:%M:%S)"; \
+	date -u +%s > $$record.start; \
+	if /usr/bin/time -f "%e %M" -o $$record.time $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j1 --no-print-directory $(1) \
+	  > $$record.log 2>&1; then verdict=PASS; else verdict=FAIL; fi
+
+# A flow's stamps are compared before and after, and a stamp or GDS rewritten is a stage run.
+# Synthesis counts as the synthesis step's alone.
+signoff_stage_files = $(if $(call signoff_revision,$(1)),\
+	$(foreach stage,$(filter-out synth,$(flow_stages)),build/flow/$(call signoff_revision,$(1))/stamps/$(stage).done) \
+	$(call signoff_results,$(call signoff_revision,$(1)))/6_final.gds,build/flow/A/stamps/synth.done)
+signoff_stamps = for file in $(call signoff_stage_files,$(1)); do \
+	  echo "$$(basename $$file .done | sed 's/^6_final.gds$$/gds/') $$(stat -c %.9Y $$file 2> /dev/null || echo -)"; \
+	done
+signoff_flow = \
+	$(call signoff_stamps,$(1)) > $$record.stamps; \
+	$(call signoff_execute,$(1)); \
+	$(call signoff_stamps,$(1)) | paste -d ' ' $$record.stamps - \
+	  | awk '$$4 == "-" {next} $$2 == $$4 {kept = kept " " $$1; next} {ran = ran " " $$1} END {print "kept" kept; print "ran" ran}' \
+	  > $$record.stages; \
+	echo $$verdict > $$record.status
+
+# A step's inputs, one line for each file with its SHA-256 sum.
+signoff_list_inputs = \
+	{ git ls-files -z --error-unmatch -- Makefile scripts/checks.mk $(filter-out build/%,$(call signoff_item,signoff_reads,$(1))) \
+	    | xargs -0 -r sha256sum -- \
+	  $(if $(filter build/%,$(call signoff_item,signoff_reads,$(1))),&& sha256sum -- $(filter build/%,$(call signoff_item,signoff_reads,$(1)))) \
+	  $(if $(call signoff_item,signoff_version,$(1)),&& $(call signoff_item,signoff_version,$(1))); }
+
+# The earlier records are removed before a step runs, and its sums and status are written
+# after it ends, so that a step stopped part-way leaves nothing to take over.
+signoff_check = \
+	listed=no; \
+	$(if $(call signoff_item,signoff_reads,$(1)),\
+	  $(call signoff_list_inputs,$(1)) > $$record.inputs.new 2> $$record.inputs.error && listed=yes;) \
+	if [ $$listed = yes ] && [ "$$(cat $$record.earlier 2> /dev/null)" = PASS ] \
+	  && cmp -s $$record.inputs.new $$record.inputs && [ -s $$record.log ] && [ -s $$record.time ] && [ -s $$record.start ] \
+	  $(if $(call signoff_item,signoff_writes,$(1)),&& sha256sum --status -c $$record.outputs 2> /dev/null); then \
+	  read seconds peak < <(tail -1 $$record.time); \
+	  date -u -d @$$(( $$(cat $$record.start) + $${seconds%.*} )) '+%d %b %H:%M UTC' > $$record.taken; \
+	  mv $$record.earlier $$record.status; \
+	else \
+	  rm -f $$record.earlier $$record.inputs $$record.outputs; \
+	  [ $$listed = yes ] || echo "signoff: $(1) runs, since its inputs cannot be listed: \
+	    $$(head -1 $$record.inputs.error 2> /dev/null || echo 'no list')"; \
+	  $(call signoff_execute,$(1)); \
+	  [ $$listed = no ] || mv $$record.inputs.new $$record.inputs; \
+	  $(if $(call signoff_item,signoff_writes,$(1)),\
+	    sha256sum -- $(call signoff_item,signoff_writes,$(1)) > $$record.outputs 2> /dev/null || rm -f $$record.outputs;) \
+	  echo $$verdict > $$record.status; \
+	fi; \
+	rm -f $$record.inputs.new $$record.inputs.error
+
 .SECONDEXPANSION:
-# One step: it runs in a make of its own without the scheduler's job slots, so that the
-# flow's stages keep their order and their thread counts.
 signoff-step-%: $$(addprefix signoff-step-,$$(signoff_needs_$$*))
-	@log=$(SIGNOFF_WORK)/$*.log; \
-	echo "signoff: $*, log in $$log, started $$(date -u +%H:%M:%S)"; \
-	date -u +%s > $(SIGNOFF_WORK)/$*.start; \
-	if /usr/bin/time -f "%e %M" -o $(SIGNOFF_WORK)/$*.time $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j1 --no-print-directory $* > $$log 2>&1; \
-	then echo PASS; else echo FAIL; fi > $(SIGNOFF_WORK)/$*.status; \
-	echo "signoff: $* $$(cat $(SIGNOFF_WORK)/$*.status) at $$(date -u +%H:%M:%S)"; \
-	case " $(signoff_stopping) " in *" $* "*) [ "$$(cat $(SIGNOFF_WORK)/$*.status)" = PASS ];; esac
+	@set -o pipefail; record=$(SIGNOFF_WORK)/$*; \
+	$(if $(filter $*,$(signoff_flows)),$(call signoff_flow,$*),$(call signoff_check,$*)); \
+	echo "signoff: $* $$(cat $$record.status)$$([ ! -e $$record.taken ] || echo ', taken over') at $$(date -u +%H:%M:%S)"; \
+	case " $(signoff_stopping) " in *" $* "*) [ "$$(cat $$record.status)" = PASS ];; esac
+
+# The steps' records and both flows are removed, so that the next make signoff runs every
+# stage and step afresh, as in a clean clone.
+.PHONY: signoff-clean
+signoff-clean:
+	rm -rf build/signoff $(foreach revision,$(SIGNOFF_REVISIONS),build/flow/$(revision))
 
 signoff-synth:
 	$(MAKE) --no-print-directory FLOW_REVISION=A synth

@@ -36,7 +36,7 @@ SRAM timing and power rest on the kit's typical-only views, so every figure that
 
 ## Open items and known weaknesses
 
-* `make signoff` of commit 70e96c9 and later starts each revision's sign-off run and checks when its flow ends; that order has run with stub steps only, and release 1.1's run used the order of commit 63bbedb.
+* `make signoff` of commit 70e96c9 and later starts each revision's sign-off run and checks when its flow ends; that order, and the resumption of a stopped run, have run with stub steps only, and release 1.1's run used the order of commit 63bbedb.
 * The ECO's sessions load the database without the flow's list of cells not to use, so hold repair placed HB4xp67 delay cells, which the platform bars elsewhere to ease congestion: 93 in revision A and 50 in revision B (runs a22, b10, a24 and b11), none before the ECO. They route clean, and every sign-off check passed with them.
 * Revision A's routed layout has 85 pins over the slew limit before the ECO (runs a21, a22 and a24): two nets from placement buffers `place24498` and `place24502` (BUFx3 at x = 344 and 348 um) each reach nine of their twelve loads at x = 231 to 244 um, 38 fF extracted and 480 ps at SS. Their pins are the same from placement to detailed routing, so no repair before the ECO changed them; the ECO buffers them.
 * The Liberty views are optimistic against flat timing by up to 49.7 ps on input setup, 47.0 ps on input hold and 29.4 ps on output hold (runs a24 and b11; the tool leaves the derates out of the model), which the integration notes give as margins.
@@ -87,7 +87,8 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make bench` | sign-off's lock, design and bench checks |
 | `make model` | the Murphi models (outside CI, about ten minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | the flow of revision A (`FLOW_REVISION=B` for revision B), each stage saving its database under `build/flow/A`; `eco` repairs timing on the extracted routed layout and feeds `finish` |
-| `make signoff` | for revisions A and B side by side: the flow from a clean checkout to GDS, the whole sign-off runs with `--record` (`mau-A`, and `mau-B` generated from it), and the project's own checks, with wall time, the largest process and the machine's peak memory. Each revision's sign-off run and checks start when its own flow ends, four steps at most at once (`SIGNOFF_JOBS`); a failed synthesis or flow leaves the steps that read it NOT RUN |
+| `make signoff` | for revisions A and B side by side: the flow from a clean checkout to GDS, the whole sign-off runs with `--record` (`mau-A`, and `mau-B` generated from it), and the project's own checks, with wall time, the largest process and the machine's peak memory. Each revision's sign-off run and checks start when its own flow ends, four steps at most at once (`SIGNOFF_JOBS`); a failed synthesis or flow leaves the steps that read it NOT RUN. A stopped run resumes when `make signoff` is run again in the same clone: the flows keep each finished stage whose inputs are unchanged, and every other step that passed keeps its verdict, log and figures while the files that it reads are unchanged. The table marks such a step as taken over and names the flow stages kept and run |
+| `make signoff-clean` | removes the sign-off records and both revisions' flows, so that the next `make signoff` starts afresh, as in a clean clone |
 | `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
 | `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
 | `make integration-report RUN="a24 and b11"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
