@@ -390,7 +390,7 @@ tie       ``TIELOx1_ASAP7_75t_L`` drives the group's inputs
 
 Every input of a group is on its own tie-low cell and every output is open. The groups are added after global placement and legalized with the rest, are kept out of the scan chains, and are marked so that no repair sizes, buffers or removes them. The flop is the exception to the last rule, because the tree builder stops on a flop that it may not touch; its clock pin is tied, so no tree reaches it.
 
-The distance from any standard-cell site to the nearest group follows from the wire that a late fix can afford at SS. A fix that passes a net through a spare gate adds the gate and a detour to the group and back. A one-drive cell at SS adds 6.4 ps for each fF of load, and the wire values that the flow repairs with are 0.217 fF and 35.5 ohm per um, so a group ``d`` um away adds about ``21 + 2.8 d`` ps, where the wire's own RC stays below 2 ps at these lengths. A budget of 80 ps, a twelfth of the cycle left after the 30 ps of uncertainty, allows 21 um, and the groups are placed so that every site lies within 20 um, Manhattan distance. A group then serves the diamond of 800 um2 around it. The logic band and the eleven pin channels hold about 45,000 um2 of rows, so a tiling of diamonds needs 56 groups, and the channels, 12 and 18 um wide, and the rows along the macros need more. The flow lays a lattice of diamonds over the rows, 3 um inside the reach, and adds a group at the site farthest from every group until all lie within 18.5 um. This gives 129 groups of ten cells in revision A, about 1.2% of the placed cells.
+The distance from any standard-cell site to the nearest group follows from the wire that a late fix can afford at SS. A fix that passes a net through a spare gate adds the gate and a detour to the group and back. A one-drive cell at SS adds 6.4 ps for each fF of load, and the wire values that the flow repairs with are 0.217 fF and 35.5 ohm per um, so a group ``d`` um away adds about ``21 + 2.8 d`` ps, where the wire's own RC stays below 2 ps at these lengths. A budget of 80 ps, a twelfth of the cycle left after the 30 ps of uncertainty, allows 21 um, and the groups are placed so that every site lies within 20 um, Manhattan distance. A group then serves the diamond of 800 um2 around it. The logic band and the eleven pin channels hold about 45,000 um2 of rows, so a tiling of diamonds needs 56 groups, and the channels, 12 and 18 um wide, and the rows along the macros need more. Each group stands in two rows, centred on its point, so that its cells lie within 2 um of it. The flow lays a lattice of diamonds over the rows, 4 um inside the reach, and adds a group at the site farthest from every group until all lie within 16 um of a group's point. This gives 159 groups of ten cells in revision A and 156 in revision B, about 1.5% of the placed cells, more than the tiling alone because of the channels.
 
 Routing
 ~~~~~~~

@@ -3,15 +3,15 @@
 # with all inputs on one tie-low cell and all outputs open. The groups stand on a lattice
 # of diamonds over the standard-cell rows, the tiling of the Manhattan reach, and a greedy
 # pass adds groups where a site is still out of reach, which covers the macro channels.
-# The lattice is 3 um and the greedy pass 1.5 um inside the reach that the specification
-# gives, for the row grid and the moves of legalization. Logic spares, tie cells and tie nets are dont_touch, so that no repair
+# Each group stands in two rows, centred on its point, so that every cell lies within 2 um
+# of it. The lattice and the greedy pass keep 4 um inside the reach that the specification
+# gives, for that spread, the sampling and the moves of legalization. Logic spares, tie cells and tie nets are dont_touch, so that no repair
 # sizes, buffers or removes them. The flop is left free, since a dont_touch flop stops the
 # tree builder, and its clock pin sits on the tie net, so that no tree reaches it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_reach 20.0
-set lattice_pitch [expr {$spare_reach - 3.0}]
-set layout_reach [expr {$spare_reach - 1.5}]
+set layout_reach [expr {$spare_reach - 4.0}]
 set spare_masters {
   inv  INVx1_ASAP7_75t_R
   buf  BUFx2_ASAP7_75t_R
@@ -63,10 +63,10 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set centres {}
 set lattice_row 0
-for {set y $core_bottom} {$y < $core_top} {set y [expr {$y + $lattice_pitch}]} {
-  set x [expr {$core_left + ($lattice_row % 2) * $lattice_pitch}]
-  for {} {$x < $core_right + $lattice_pitch} {set x [expr {$x + 2 * $lattice_pitch}]} {
-    set point [spare_snap $x $y $rows [expr {$lattice_pitch / 4}]]
+for {set y $core_bottom} {$y < $core_top} {set y [expr {$y + $layout_reach}]} {
+  set x [expr {$core_left + ($lattice_row % 2) * $layout_reach}]
+  for {} {$x < $core_right + $layout_reach} {set x [expr {$x + 2 * $layout_reach}]} {
+    set point [spare_snap $x $y $rows [expr {$layout_reach / 4}]]
     if {[llength $point]} {
       lappend centres $point
     }
@@ -128,12 +128,21 @@ foreach centre $centres {
     lappend cells $inst
   }
 
-  # side by side on the nearest row, for legalization to settle
-  set left [expr {$x - 1.5}]
-  foreach inst $cells {
-    $inst setLocation [ord::microns_to_dbu $left] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    set left [expr {$left + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 0.108}]
+  # two rows about the point, for legalization to settle
+  set half [expr {([llength $cells] + 1) / 2}]
+  foreach row {0 1} {
+    set members [lrange $cells [expr {$row * $half}] [expr {$row * $half + $half - 1}]]
+    set width 0.0
+    foreach inst $members {
+      set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 0.108}]
+    }
+    set left [expr {$x - $width / 2}]
+    set bottom [expr {$y + $row * 0.27 > $core_top - 0.27 ? $y - 0.27 : $y + $row * 0.27}]
+    foreach inst $members {
+      $inst setLocation [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom]
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 0.108}]
+    }
   }
   incr group
 }
