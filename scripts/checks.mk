@@ -16,7 +16,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SRAM_MODELS := model/fakeram_256x64.sv model/fakeram7_64x256.sv
 
 .PHONY: check-floorplan check-floorplan-bad check-utilization check-pins check-skew check-vt check-xprop check-scan \
-	check-scan-bad
+	check-scan-bad check-cells check-cells-bad check-spares check-spares-bad
 
 check-floorplan:
 	ODB=$(CHECK_RESULTS)/2_floorplan.odb REVISION=$(CHECK_REVISION) $(CHECK_OPENROAD) scripts/utilization.tcl
@@ -105,6 +105,46 @@ check-scan-bad:
 	    echo "check-scan-bad: $$name failed without '$$finding'"; tail -5 $(SCAN_WORK)/$$name.check.log; exit 1; \
 	  fi; \
 	  echo "check-scan-bad: $$name rejected ($$(tail -1 $(SCAN_WORK)/$$name.log)): $$(grep -m1 "^$$finding" $(SCAN_WORK)/$$name.check.log)"; \
+	done
+
+# cells not to use
+# The list is the flow's own flow_dont_use, which every stage after synthesis is given.
+check-cells:
+	ODB=$(CHECK_RESULTS)/$(CHECK_FINAL).odb DONT_USE='$(flow_dont_use)' $(CHECK_OPENROAD) scripts/cell_check.tcl
+
+check-spares:
+	ODB=$(CHECK_RESULTS)/$(CHECK_FINAL).odb $(CHECK_OPENROAD) scripts/spare_check.tcl
+
+# Each case writes a faulty copy of the final database, on which the check must fail with
+# the named finding. The unchanged database is checked first, and a finding that it shows
+# already proves nothing about the case, so the case then fails.
+bad_cases_cells := buffer_swapped:"HB4xp67_ASAP7_75t_R .* FAIL: "
+bad_cases_spares := group_removed:"FAIL  reach: " input_open:"FAIL  ties: spare_[0-9]*_nand/A is open"
+bad_name_cells := cell_check
+bad_name_spares := spare_check
+bad_check_cells = DONT_USE='$(flow_dont_use)' $(CHECK_OPENROAD) scripts/cell_check.tcl
+bad_check_spares = $(CHECK_OPENROAD) scripts/spare_check.tcl
+
+check-cells-bad check-spares-bad: check-%-bad:
+	@mkdir -p $(CHECK_WORK)
+	@ODB=$(CHECK_RESULTS)/$(CHECK_FINAL).odb $(bad_check_$*) > $(CHECK_WORK)/$*_unchanged.check.log 2>&1 || true
+	@grep -q "^$(bad_name_$*): \(PASS\|FAIL\)" $(CHECK_WORK)/$*_unchanged.check.log \
+	  || { echo "check-$*-bad: the check did not run on $(CHECK_RESULTS)/$(CHECK_FINAL).odb"; tail -5 $(CHECK_WORK)/$*_unchanged.check.log; exit 1; }
+	@set -e; for case in $(bad_cases_$*); do \
+	  name=$${case%%:*}; finding=$${case#*:}; \
+	  if grep -q "^$$finding" $(CHECK_WORK)/$*_unchanged.check.log; then \
+	    echo "check-$*-bad: the unchanged database already shows '$$finding'"; exit 1; \
+	  fi; \
+	  ODB=$(CHECK_RESULTS)/$(CHECK_FINAL).odb BAD_ODB=$(CHECK_WORK)/$*_$$name.odb \
+	    $(CHECK_OPENROAD) tests/cases/$*_$$name.tcl > $(CHECK_WORK)/$*_$$name.log 2>&1 \
+	    || { echo "check-$*-bad: $$name could not be written"; tail -5 $(CHECK_WORK)/$*_$$name.log; exit 1; }; \
+	  if ODB=$(CHECK_WORK)/$*_$$name.odb $(bad_check_$*) > $(CHECK_WORK)/$*_$$name.check.log 2>&1; then \
+	    echo "check-$*-bad: $$name passed the check"; exit 1; \
+	  fi; \
+	  if ! grep -q "^$$finding" $(CHECK_WORK)/$*_$$name.check.log; then \
+	    echo "check-$*-bad: $$name failed without '$$finding'"; tail -5 $(CHECK_WORK)/$*_$$name.check.log; exit 1; \
+	  fi; \
+	  echo "check-$*-bad: $$name rejected ($$(tail -1 $(CHECK_WORK)/$*_$$name.log)): $$(grep -m1 "^$$finding" $(CHECK_WORK)/$*_$$name.check.log)"; \
 	done
 
 # horizontal demand across the length, a report rather than a check

@@ -332,16 +332,20 @@ report "routing layers" $problems "[join $resolved ", "], pins on M7 and below"
 # scan chains
 # A chain is followed from its scan_in port through buffers and inverters to the scan input
 # of a flop, and from the flop's output to the next, until it reaches its scan_out port.
+source $root/scripts/scan_chains.tcl
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[scan_spare $inst]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
 if {$scan_flops == 0} {
   puts "SKIP  scan chains: the database holds no scan flops, so the chains are not stitched yet"
 } else {
-  source $root/scripts/scan_chains.tcl
   set problems {}
   set chains [scan_chains $block]
   set total 0
@@ -360,7 +364,7 @@ if {$scan_flops == 0} {
   if {$total != $scan_flops} {
     lappend problems "the chains hold $total of the $scan_flops scan flops"
   }
-  report "scan chains" $problems "16 chains over $total flops, chain 15 on rp_clk"
+  report "scan chains" $problems "16 chains over $total flops, chain 15 on rp_clk, $spare_flops spare flops outside them"
 }
 
 if {$misses > 0} {

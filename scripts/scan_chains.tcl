@@ -25,6 +25,39 @@ proc scan_driver {net} {
   return [list none ""]
 }
 
+# Spare flops (spare_<group>_flop) are scan flops that no chain holds. A flop counts as a
+# spare only under that name with every input on a tie cell's net and its output open, so
+# that no scan net can reach it and it feeds nothing.
+proc scan_spare {inst} {
+  if {![regexp {^spare_\d+_} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        return 0
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    lassign [scan_driver $net] kind driver
+    if {$kind ne "inst"} {
+      return 0
+    }
+    foreach driver_mterm [[$driver getMaster] getMTerms] {
+      if {[$driver_mterm getSigType] ni {POWER GROUND} && [$driver_mterm getIoType] eq "INPUT"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # clock port of a flop, through repeaters and clock gates
 proc scan_clock {inst} {
   set iterm [$inst findITerm CLK]

@@ -12,9 +12,14 @@ foreach name {NETLIST CHAINS} {
 }
 source $root/tests/scan/read_netlist.tcl
 
+source $root/scripts/scan_chains.tcl
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[scan_spare $inst]} {
+    incr spares
+  } else {
     incr flops
   }
 }
@@ -24,7 +29,6 @@ if {$flops == 0} {
 
 # chains
 # Chains 0 to 14 shift on clk and chain 15 on rp_clk.
-source $root/scripts/scan_chains.tcl
 set chains [scan_chains $block]
 file delete $::env(CHAINS)
 set lines {}
@@ -51,4 +55,4 @@ if {$total != $flops} {
 set handle [open $::env(CHAINS) w]
 puts $handle [join $lines "\n"]
 close $handle
-puts "scan chains: PASS: 16 chains over $total flops, chain 15 on rp_clk"
+puts "scan chains: PASS: 16 chains over $total flops, chain 15 on rp_clk ($spares spare flops tied off outside the chains)"
