@@ -136,11 +136,11 @@ dict for {rule count} $allowed_rules {
 }
 
 if {$failed_count > 0} {
-  puts "cell_check: FAIL: $failed_count instances of [llength $failures] masters on the list ([join $failures ", "])"
+  puts "cell_check: FAIL: $failed_count on the list outside the exceptions, by master: [join $failures ", "]"
   exit 1
 }
-set allowed 0
+set allowed {}
 dict for {rule count} $allowed_rules {
-  incr allowed $count
+  lappend allowed "$rule $count"
 }
-puts "cell_check: PASS: no cell on the list outside the exceptions ($allowed instances under [dict size $allowed_rules] rules)"
+puts "cell_check: PASS: no cell on the list outside the exceptions (allowed: [expr {[llength $allowed] ? [join $allowed ", "] : "none"}])"

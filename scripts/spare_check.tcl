@@ -75,10 +75,20 @@ puts "spare settings from flow/spares.tcl: reach $reach um, [llength $roles] cel
 set groups [dict create]
 set instances 0
 set logic_cells 0
+set physical [dict create]
 foreach inst [$block getInsts] {
   incr instances
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && ![string match TAPCELL* [$master getName]]} {
+  if {![dict exists $physical $master]} {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    dict set physical $master [expr {$signals == 0 || [$master isBlock]}]
+  }
+  if {![dict get $physical $master]} {
     incr logic_cells
   }
   if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group role]} {
@@ -93,7 +103,7 @@ set spares 0
 dict for {group cells} $groups {
   incr spares [dict size $cells]
 }
-puts [format "spares: %d groups, %d cells, %.2f%% of %d instances (%.2f%% of %d cells without fill, taps and macros)" \
+puts [format "spares: %d groups, %d cells, %.2f%% of %d instances (%.2f%% of %d logic cells, without macros, taps and fill)" \
   $count $spares [expr {100.0 * $spares / $instances}] $instances [expr {100.0 * $spares / $logic_cells}] $logic_cells]
 
 # numbering

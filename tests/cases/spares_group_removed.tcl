@@ -1,4 +1,5 @@
 # Removes the spare group nearest the south-west corner of the core, with its tie net.
+# Neither can be disconnected or destroyed while it is dont_touch.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -17,12 +18,16 @@ if {$nearest eq ""} {
   puts stderr "spares_group_removed: the database holds no spare groups"
   exit 1
 }
+set net [$block findNet spare_${nearest}_low]
+if {$net ne "NULL"} {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[string match spare_${nearest}_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
-set net [$block findNet spare_${nearest}_low]
 if {$net ne "NULL"} {
   odb::dbNet_destroy $net
 }
