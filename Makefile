@@ -27,8 +27,8 @@ ci: docs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(flow_ci_results)/3_place.odb
-	$(MAKE) check-floorplan check-floorplan-bad check-xprop \
-	  CHECK_RESULTS=$(flow_ci_results) CHECK_RESULTS_A=$(flow_ci_results)
+	$(MAKE) check-floorplan check-floorplan-bad check-xprop check-spares check-cells \
+	  CHECK_RESULTS=$(flow_ci_results) CHECK_RESULTS_A=$(flow_ci_results) CHECK_FINAL=3_place
 
 # layout picture for the run records; the PNG is generated, and the record names the run
 LAYOUT_ODB ?= $(PLACED_ODB)
