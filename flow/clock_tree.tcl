@@ -6,8 +6,8 @@ proc clock_tree_registers {clock} {
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins "[$inst getName]/CLK"]
-    if {[get_full_name [get_property $pin clocks]] ne $clock} continue
+    set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+    if {![llength $clocks] || [get_full_name $clocks] ne $clock} continue
     lappend registers $iterm
   }
   return $registers
