@@ -141,6 +141,53 @@ Instances released by one edge of ``rst_n`` can leave reset in different ``clk``
 
 The register port is a four-phase request and acknowledge on ``rp_clk``, with one access at a time. The master holds ``rp_write``, ``rp_addr`` and ``rp_wdata`` with ``rp_req`` until ``rp_ack`` rises, and waits for ``rp_ack`` to fall before the next request. Its timing, the accesses and what happens when requests meet a reset or traffic are given in the interface specification, sections Register port and Requests that meet. In scan shift both clocks run at 100 MHz and every clock gate is open (section Scan).
 
+Spare cells
+-----------
+
+Each revision carries groups of spare cells for a change of metal and via layers alone: 159 groups in revision A and 156 in revision B. They are spread over the logic band below the macro row and the SRAM pin channels, so that a spare of every function lies within 20 um, Manhattan distance, of every standard-cell site. The Strawberry-MAU specification, section Spare cells, derives the distance from the wire that a late fix can afford at SS. Group ``g`` holds ten cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - instance
+     - cell
+     - function
+   * - ``spare_g_inv``
+     - ``INVx1_ASAP7_75t_R``
+     - inverter
+   * - ``spare_g_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - buffer
+   * - ``spare_g_nand``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2-input NAND
+   * - ``spare_g_nor``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2-input NOR
+   * - ``spare_g_aoi``
+     - ``AOI22x1_ASAP7_75t_R``
+     - AND-OR-invert
+   * - ``spare_g_oai``
+     - ``OAI22x1_ASAP7_75t_R``
+     - OR-AND-invert
+   * - ``spare_g_xor``
+     - ``XOR2x2_ASAP7_75t_R``
+     - exclusive OR
+   * - ``spare_g_mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - 2:1 multiplexer with both select polarities
+   * - ``spare_g_flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - flip-flop, output QN
+   * - ``spare_g_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives net ``spare_g_low``
+
+Every input of a group, the flop's clock, data, scan input and scan enable included, is on the group's tie-low net, and every output is open. The spare flops are in no scan chain and no clock tree reaches them. The logic spares, the tie cells and the tie nets are marked dont_touch, so that no repair of the flow changes them. ``make check-spares`` reads a final database and reports the groups, the mix, the ties, the open outputs and the worst distance.
+
+A metal-only change starts from a fix on the RTL reduced to a few gates, each taken from a group near the logic that it changes. On the routed final database the chosen spares' inputs are taken off the tie net and joined to the fix's nets, and the changed loads to the spares' outputs. No cell is added, moved, resized or removed. The wires of every net whose pins changed are removed, and the global and detailed routers route those nets again with every cell locked, as the ECO stage's routing session does after its repairs. Only the signal layers M2 to M7 and the vias V1 to V6 change. The base layers, that is the wells, fins, gates, local interconnect and contacts, the cells' own M1 and the fill cells, stay as they are, and so do the power straps on M8 and M9. Sign-off's frozen check with ``keep = ["base_layers"]`` against the released database then shows that only metal and vias changed. No metal-only change has been made on the block, and the flow has no stage of its own for one.
+
 Views
 -----
 

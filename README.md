@@ -68,7 +68,7 @@ The test command, run by CI:
 
     make ci
 
-It runs `signoff run signoff/mau.toml --only lock,design,bench,coverage,mutants` (configuration `mau-A`), checks the documents, takes the full design through synthesis with scan, floorplan and placement, runs `signoff run signoff/mau.toml --early` on the placed database, and then the floorplan check (with its two faulty inputs, which it must reject) and the four-state reset check.
+It runs `signoff run signoff/mau.toml --only lock,design,bench,coverage,mutants` (configuration `mau-A`), checks the documents, takes the full design through synthesis with scan, floorplan and placement, runs `signoff run signoff/mau.toml --early` on the placed database, and then the floorplan check (with its two faulty inputs, which it must reject), the four-state reset check, and the spare-group and cell-list checks on the placed database.
 
 CI places revision A in its own work folder, `build/flow/ci`, rebuilt from synthesis on every run, with a faster placement than the release flow's. Synthesis with scan and the floorplan are those of the release flow, and so are the hooks for pins, macros, taps, grid and vector columns. CI differs from the release flow in these settings:
 
@@ -93,6 +93,6 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
 | `make integration-report RUN="a24 and b11"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
 | `make image` | the layout picture of a database |
-| `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad` | the project's own checks |
+| `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad`, `check-spares`, `check-spares-bad`, `check-cells`, `check-cells-bad` | the project's own checks; `check-spares` judges the spare groups (count, mix, ties, open outputs, scan, reach) and `check-cells` the cells of the flow's list of cells not to use, and each `-bad` target shows its check failing on faulty copies of the database |
 
 `build/` is made by the flow and is never committed.
