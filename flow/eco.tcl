@@ -82,7 +82,72 @@ proc eco_changed_nets {block} {
   }
   return $changed
 }
+
+# far load groups
+# The resizer buffers a long net along its route from the driver, which can leave a group of
+# loads far from every buffer. In run a25 a net from a BUFx16f at x = 341 um reached twelve
+# loads at x = 178 to 252 um and was extracted at 326 ps there; repair_design put another
+# buffer at x = 311 um, and the rerouted net read 335 ps. The loads of each net with a pin
+# over the slew limit on the extraction are noted before repair_design, and where they
+# still share a driver more than 40 um from their centre after it, they take a buffer of
+# their own at that centre.
+with_output_to_variable reported {report_check_types -max_slew -violators}
+set far_groups {}
+foreach line [split $reported "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [dict exists $far_groups [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict set far_groups [$net getName] $loads
+}
+
 repair_design_helper
+eco_read_spef_except routed [eco_changed_nets $block]
+
+set group_buffers 0
+dict for {name loads} $far_groups {
+  set by_net {}
+  foreach load $loads {
+    set iterm [$block findITerm $load]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  dict for {net_name iterms} $by_net {
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $centre_x) + abs($driver_y - $centre_y) <= [ord::microns_to_dbu 40]} continue
+    incr group_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+      -buffer_name eco_slew_$group_buffers -net_name eco_slew_net_$group_buffers
+    puts "eco: buffer eco_slew_$group_buffers among [llength $pins] loads of $net_name, first on $name"
+  }
+}
+puts "eco: $group_buffers buffers for far load groups"
 eco_read_spef_except routed [eco_changed_nets $block]
 repair_timing_helper -setup
 eco_read_spef_except routed [eco_changed_nets $block]
