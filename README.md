@@ -4,7 +4,7 @@ Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 fo
 
 ![Revision A of release 1.1 after the ECO stage (run a24)](runs/a24_route.png)
 
-Release 1.1 (`doc/release.rst`) is commit 63bbedb, and its figures come from one `make signoff` of a clean clone of that commit, with no hand step and no change to the clone during the run (runs a24 and b11, record `runs/a24_b11_clean_release.rst`). **Both revisions are signed off**: SIGNOFF PASS for `mau-A` and for `mau-B`, and every project script passes (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, and the pin comparison). `signoff/pending` is empty. Since release 1.0 (commit 318ab41, runs a21 and b9, where revision B missed hold by 6.9 ps on one scan input), the ECO stage reads the extraction before the constraints and again after each repair, and applies its flavour swaps by the database alone (commits 3e2ee5c, 6778f06 and 63bbedb; record `runs/a22_b10_a23_eco_order.rst`). A later commit, 70e96c9, changes only the order in which `make signoff` starts its steps, so that each revision's sign-off run and checks start when its own flow ends; it was tried with stub steps and has not yet run whole. The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
+Release 1.1 (`doc/release.rst`) is commit 63bbedb, and its figures come from one `make signoff` of a clean clone of that commit, with no hand step and no change to the clone during the run (runs a24 and b11, record `runs/a24_b11_clean_release.rst`). **Both revisions are signed off**: SIGNOFF PASS for `mau-A` and for `mau-B`, and every project script passes (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, and the pin comparison). `signoff/pending` is empty. Since release 1.0 (commit 318ab41, runs a21 and b9, where revision B missed hold by 6.9 ps on one scan input), the ECO stage reads the extraction before the constraints and again after each repair, and applies its flavour swaps by the database alone (commits 3e2ee5c, 6778f06 and 63bbedb; record `runs/a22_b10_a23_eco_order.rst`). A later commit, 70e96c9, changes the order in which `make signoff` starts its steps, so that each revision's sign-off run and checks start when its own flow ends; that order ran whole in runs a25 and b12 (section Since release 1.1). The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
 
 ## Targets and results
 
@@ -34,12 +34,18 @@ Figures are from runs a24 (A) and b11 (B) of commit 63bbedb, sign-off after deta
 SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. The clean `make signoff` of release 1.1 (runs a24 and b11) took 5:20:59 on a replacement of the build machine (15 cores, 48 GB, 32 GB of swap), whose single-threaded stages ran about 1.5 times slower than those of release 1.0's machine: synthesis 4 minutes, then both flows side by side (4.3 and 4.0 hours; detailed routing 92 minutes each, the ECO 52 and 50 minutes), both sign-off runs side by side (42 and 44 minutes) and the scripts (15 minutes). The largest single process peaked at 24.0 GB (revision A's detailed router), and the machine's memory in use at 44.9 GB, with the hand-off views, their comparison and the integration report run beside the sign-off runs outside `make signoff`.
 
 
+## Since release 1.1
+
+The flow now adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run. Runs a25 and b12 (commit bffa4d3, record `runs/a25_b12_spares_and_cell_list.rst`) were one `make signoff` in the working checkout, stopped on purpose in detailed routing and resumed. Revision B gave SIGNOFF PASS (setup +20.8 ps, hold +10.2 ps, lock and frozen checks included), and revision A failed on slew alone: four pins of one net, 335.0 ps at SS against 320 ps. Commit 4233536 adds an ECO step for such nets, which cleared them on a copy of run a25's routed database. Release 1.1's figures above stand until release 1.2 is run.
+
 ## Open items and known weaknesses
 
-* `make signoff` of commit 70e96c9 and later starts each revision's sign-off run and checks when its flow ends; that order, and the resumption of a stopped run, have run with stub steps only, and release 1.1's run used the order of commit 63bbedb.
-* The ECO's sessions load the database without the flow's list of cells not to use, so hold repair placed HB4xp67 delay cells, which the platform bars elsewhere to ease congestion: 93 in revision A and 50 in revision B (runs a22, b10, a24 and b11), none before the ECO. They route clean, and every sign-off check passed with them.
-* Revision A's routed layout has 85 pins over the slew limit before the ECO (runs a21, a22 and a24): two nets from placement buffers `place24498` and `place24502` (BUFx3 at x = 344 and 348 um) each reach nine of their twelve loads at x = 231 to 244 um, 38 fF extracted and 480 ps at SS. Their pins are the same from placement to detailed routing, so no repair before the ECO changed them; the ECO buffers them.
-* The Liberty views are optimistic against flat timing by up to 49.7 ps on input setup, 47.0 ps on input hold and 29.4 ps on output hold (runs a24 and b11; the tool leaves the derates out of the model), which the integration notes give as margins.
+* Release 1.2 has not been run. Revision A is not signed off with the new flow (run a25, slew), and the ECO step of commit 4233536 has run on a copy of the routed database only, not in a whole flow.
+* Revision A's ECO still starts with four pins over the slew limit (run a25, 325.9 ps at worst, where run a24 had 85 pins up to 480 ps): the global route stage buffers a long net once and does not time the nets that it creates again. Revision B's starts with none.
+* The spare groups take 1.5% of the placed cells, above the usual 1%, because the pin channels and the rows along the macros need groups of their own to keep every site within 20 um.
+* Detailed routing starts from about 62,000 violations in revision A and 58,000 in revision B, most of them pin access in the crowded middle of the band. A trial placement at a target density of 0.45 cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire, and was not carried to sign-off.
+* Release 1.1's ECO placed HB4xp67 delay cells (93 in revision A and 50 in revision B, runs a24 and b11), which the flow now bars there too.
+* Release 1.1's Liberty views are optimistic against flat timing by up to 49.7 ps on input setup, 47.0 ps on input hold and 29.4 ps on output hold (runs a24 and b11), which its integration notes give as margins.
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset, the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
