@@ -87,7 +87,7 @@ The placement hook lays 159 groups in revision A and 156 in revision B, ten cell
    spare_check: PASS (159 groups, 1590 cells, 1.52% of the cells, worst distance 19.60 um against 20.0 um)
    spare_check: PASS (156 groups, 1560 cells, 1.49% of the cells, worst distance 17.93 um against 20.0 um)
 
-The check measures, from every row site, the distance to the nearest spare of each function, and judges the worst function. ``make check-spares-bad`` made two faulty copies of a placed database with groups and was rejected on both: one group removed (``FAIL  reach``, a site 30.29 um from the nearest tie spare) and one NAND input cut from its tie net (``FAIL  ties: spare_0_nand/A is open``). With the groups in place, the scan check follows 64 bits through each of the 16 chains and counts the spare flops outside them, and the floorplan check counts them apart from the chains.
+The check measures, from every row site, the distance to the nearest spare of each function, and judges the worst function. ``make check-spares-bad CHECK_REVISION=B`` made two faulty copies of run b12's final database, and the check rejected both: with group 0 removed, ``FAIL  reach: the site at (9.531, 1.215) um is 22.95 um from the nearest tie spare (group 137), beyond 20.0 um``, and with one NAND input cut from its tie net, ``FAIL  ties: spare_0_nand/A is open``. With the groups in place, the scan check follows 64 bits through each of the 16 chains and counts the spare flops outside them, and the floorplan check counts them apart from the chains.
 
 Sign-off's frozen check, new in both configurations, compared each final layout with the netlist with scan, keeping its logic, and allowed the spare groups under ``except``. On a trial of revision B's global placement it read ``logic: frozen.except allows 124 changes`` with the one-row groups of commit 47144bc.
 
@@ -101,7 +101,7 @@ The ECO's sessions now read the flow's list. Hold repair in the ECO placed 31 bu
    cell_check: PASS: no cell on the list outside the exceptions (allowed: fill 34080, clock gate 199, SRAM clock gate 21)
    cell_check: PASS: no cell on the list outside the exceptions (allowed: fill 35059, clock gate 202, SRAM clock gate 21)
 
-The check allows the wrappers' clock gates and their copies from the tree, the ICGx4 that drives each SRAM clock pin, and the fill cells. ``make check-cells-bad`` swapped one input buffer of a placed database to HB4xp67 and was rejected on it. Run a24's database, which held the 93 delay cells, no longer exists, so the check was not shown failing on it.
+The check allows the wrappers' clock gates and their copies from the tree, the ICGx4 that drives each SRAM clock pin, and the fill cells. ``make check-cells-bad CHECK_REVISION=B`` swapped one buffer of run b12's final database (``clkbuf_0_clock_spine_sram_tap0_net``, a BUFx24) to HB4xp67, and the check failed on it. Run a24's database, which held the 93 delay cells, no longer exists, so the check was not shown failing on that database itself.
 
 Slew before the ECO
 -------------------
