@@ -313,21 +313,28 @@ signoff-pins:
 	$(MAKE) --no-print-directory check-pins CHECK_STAGE=$(CHECK_FINAL)
 
 # hand-off views
-# Every view is written from the revision's final database, and each corner's Liberty in
-# a session of its own, from the extracted layout. A view that is missing or empty fails
-# the target. With make -j2 views both revisions are written at once.
+# Every view is written from the revision's final database, and each corner's models in
+# sessions of their own, from the extracted layout. A view that is missing or empty fails
+# the target. With make -j2 views both revisions are written at once. VIEWS_FLOW names
+# another checkout's flow folder: the views are then written from its final databases as
+# they stand, and no flow is run.
 VIEWS_REVISIONS ?= $(SIGNOFF_REVISIONS)
 VIEWS_THREADS ?= 2
+VIEWS_FLOW ?=
+VIEWS_HOME ?= build/views
 views_corners := SS TT FF
 views_modes := func shift
-views_dir = build/views/$(FLOW_REVISION)
-views_work = build/views/work/$(FLOW_REVISION)
+views_results = $(if $(VIEWS_FLOW),$(VIEWS_FLOW)/$(FLOW_REVISION)/results/asap7/mau/base,$(flow_results))
+views_dir = $(VIEWS_HOME)/$(FLOW_REVISION)
+views_work = $(VIEWS_HOME)/work/$(FLOW_REVISION)
 views_prefix = $(views_dir)/mau_$(FLOW_REVISION)
 views_files = $(views_prefix).gds $(views_prefix).lef $(views_prefix).v $(views_prefix)_pg.v \
-	$(foreach corner,$(views_corners),$(views_prefix)_$(corner).spef $(views_prefix)_$(corner).lib) \
+	$(foreach corner,$(views_corners),$(views_prefix)_$(corner).spef \
+	  $(foreach mode,$(views_modes),$(views_prefix)_$(corner)_$(mode)_late.lib $(views_prefix)_$(corner)_$(mode)_early.lib)) \
 	$(foreach mode,$(views_modes),$(views_prefix)_$(mode).sdc)
 views_openroad = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
-views_env = ODB=$(flow_results)/6_final.odb VIEWS=$(views_dir) WORK=$(views_work) REVISION=$(FLOW_REVISION)
+views_sta = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+views_env = ODB=$(views_results)/6_final.odb VIEWS=$(views_dir) WORK=$(views_work) REVISION=$(FLOW_REVISION)
 views_targets := $(addprefix views-,$(VIEWS_REVISIONS))
 
 .PHONY: views-compare $(views_targets)
@@ -335,7 +342,7 @@ views_targets := $(addprefix views-,$(VIEWS_REVISIONS))
 # The flow is brought up to date one revision at a time, since revision B's flow checks
 # revision A's synthesis stamps too.
 views:
-	@set -e; for revision in $(VIEWS_REVISIONS); do \
+	@set -e; for revision in $(if $(VIEWS_FLOW),,$(VIEWS_REVISIONS)); do \
 	  $(MAKE) --no-print-directory FLOW_REVISION=$$revision gds; \
 	done
 	$(MAKE) --no-print-directory $(views_targets)
@@ -343,21 +350,30 @@ views:
 $(views_targets): views-%:
 	$(MAKE) --no-print-directory FLOW_REVISION=$* views-revision
 
+# Each corner and mode has a timing model in two libraries, late and early. The tool writes
+# the model, and scripts/views_model.tcl moves each of its arcs onto flat timing of the same
+# database, which the tool's own model leaves in three ways (the integration notes, section
+# Timing model). Mode func extracts each corner's parasitics, which mode shift then reads.
 views-revision:
-	@test -s $(flow_results)/6_final.gds || { echo "views $(FLOW_REVISION): FAIL: no GDS in $(flow_results)"; exit 1; }
+	@test -s $(views_results)/6_final.gds || { echo "views $(FLOW_REVISION): FAIL: no GDS in $(views_results)"; exit 1; }
 	rm -rf $(views_dir) $(views_work)
 	mkdir -p $(views_dir) $(views_work)
-	cp $(flow_results)/6_final.gds $(views_prefix).gds
+	cp $(views_results)/6_final.gds $(views_prefix).gds
 	@echo "views $(FLOW_REVISION): abstract and netlists"
 	@$(views_env) $(views_openroad) scripts/views_abstract.tcl > $(views_work)/abstract.log 2>&1 \
 	  || { tail -5 $(views_work)/abstract.log; exit 1; }
 	@set -e; for corner in $(views_corners); do \
-	  echo "views $(FLOW_REVISION): $$corner"; \
-	  $(views_env) CORNER=$$corner $(views_openroad) scripts/views_liberty.tcl > $(views_work)/liberty_$$corner.log 2>&1 \
-	    || { tail -5 $(views_work)/liberty_$$corner.log; exit 1; }; \
+	  for mode in $(views_modes); do \
+	    echo "views $(FLOW_REVISION): $$corner $$mode"; \
+	    $(views_env) CORNER=$$corner MODE=$$mode $(views_openroad) scripts/views_liberty.tcl \
+	      > $(views_work)/liberty_$${corner}_$$mode.log 2>&1 || { tail -5 $(views_work)/liberty_$${corner}_$$mode.log; exit 1; }; \
+	    $(views_env) CORNER=$$corner MODE=$$mode $(views_sta) scripts/views_model.tcl \
+	      > $(views_work)/model_$${corner}_$$mode.log 2>&1 || { tail -5 $(views_work)/model_$${corner}_$$mode.log; exit 1; }; \
+	    grep '^views: ' $(views_work)/model_$${corner}_$$mode.log; \
+	  done; \
 	done
 	@set -e; for mode in $(views_modes); do \
-	  echo "views $(FLOW_REVISION): $$mode"; \
+	  echo "views $(FLOW_REVISION): $$mode constraints"; \
 	  $(views_env) MODE=$$mode $(views_openroad) scripts/views_sdc.tcl > $(views_work)/sdc_$$mode.log 2>&1 \
 	    || { tail -5 $(views_work)/sdc_$$mode.log; exit 1; }; \
 	done
@@ -366,31 +382,38 @@ views-revision:
 	done
 	ls -l $(views_dir)
 
-# Each Liberty view is held to flat timing of the same database at the same corner, under
-# the constraints that it was written from and on the same parasitics, with port delays
-# counted from the clock port. The table gives the worst slack from and to each port group
-# in both, and names the largest difference.
+# Each model is held to flat timing of the same database at the same corner and in the same
+# mode, under the constraints that it was written from and on the same parasitics, with port
+# delays counted from the clock port. The table gives the worst slack from and to each port
+# group in both, with the model's optimism and pessimism. The target fails when a group's
+# model is optimistic by more than 1 ps, or a functional group's pessimistic by more than
+# 10 ps, and when any table is missing.
 views_compare_targets := $(addprefix views-compare-,$(VIEWS_REVISIONS))
 views_compare_tables = $(foreach revision,$(VIEWS_REVISIONS),$(foreach corner,$(views_corners),\
-	build/views/work/$(revision)/compare_$(corner).tsv))
+	$(foreach mode,$(views_modes),$(VIEWS_HOME)/work/$(revision)/compare_$(corner)_$(mode).tsv)))
 
 .PHONY: views-compare-revision $(views_compare_targets)
 
 views-compare: $(views_compare_targets)
-	@SIDE=table TABLES="$(views_compare_tables)" OUT=build/views/compare.txt sta -no_init -no_splash -exit scripts/views_compare.tcl
-	@cat build/views/compare.txt
+	@rm -f $(VIEWS_HOME)/compare.txt
+	@SIDE=table TABLES="$(views_compare_tables)" OUT=$(VIEWS_HOME)/compare.txt $(views_sta) scripts/views_compare.tcl; \
+	  status=$$?; \
+	  test -s $(VIEWS_HOME)/compare.txt && cat $(VIEWS_HOME)/compare.txt; \
+	  exit $$status
 
 $(views_compare_targets): views-compare-%:
 	$(MAKE) --no-print-directory FLOW_REVISION=$* views-compare-revision
 
 views-compare-revision:
 	@set -e; for corner in $(views_corners); do \
-	  echo "views-compare $(FLOW_REVISION): $$corner"; \
-	  rm -f $(views_work)/compare_$$corner.tsv; \
-	  $(views_env) CORNER=$$corner SIDE=flat $(views_openroad) scripts/views_compare.tcl \
-	    > $(views_work)/compare_flat_$$corner.log 2>&1 || { tail -5 $(views_work)/compare_flat_$$corner.log; exit 1; }; \
-	  $(views_env) CORNER=$$corner SIDE=view sta -no_init -no_splash -exit scripts/views_compare.tcl \
-	    > $(views_work)/compare_view_$$corner.log 2>&1 || { tail -5 $(views_work)/compare_view_$$corner.log; exit 1; }; \
+	  for mode in $(views_modes); do \
+	    echo "views-compare $(FLOW_REVISION): $$corner $$mode"; \
+	    rm -f $(views_work)/compare_$${corner}_$$mode.tsv; \
+	    $(views_env) CORNER=$$corner MODE=$$mode SIDE=flat $(views_openroad) scripts/views_compare.tcl \
+	      > $(views_work)/compare_flat_$${corner}_$$mode.log 2>&1 || { tail -5 $(views_work)/compare_flat_$${corner}_$$mode.log; exit 1; }; \
+	    $(views_env) CORNER=$$corner MODE=$$mode SIDE=view $(views_sta) scripts/views_compare.tcl \
+	      > $(views_work)/compare_view_$${corner}_$$mode.log 2>&1 || { tail -5 $(views_work)/compare_view_$${corner}_$$mode.log; exit 1; }; \
+	  done; \
 	done
 
 # integration figures

@@ -19,8 +19,8 @@ if {![info exists ::env(SIDE)]} {
 }
 set side $::env(SIDE)
 switch $side {
-  flat { set needed {ODB VIEWS WORK REVISION CORNER} }
-  view { set needed {VIEWS WORK REVISION CORNER} }
+  flat { set needed {ODB VIEWS WORK REVISION CORNER MODE} }
+  view { set needed {VIEWS WORK REVISION CORNER MODE} }
   table { set needed {TABLES OUT} }
   default { fail "unknown side $side" }
 }
@@ -31,26 +31,32 @@ foreach name $needed {
 }
 if {$side ne "table"} {
   set corner $::env(CORNER)
-  set prefix $::env(VIEWS)/mau_$::env(REVISION)_$corner
-  set model_sdc $::env(WORK)/mau_model_$corner.sdc
-  set flat_figures $::env(WORK)/compare_flat_$corner.tsv
+  set mode $::env(MODE)
+  set model $::env(VIEWS)/mau_$::env(REVISION)_${corner}_$mode
+  set spef $::env(VIEWS)/mau_$::env(REVISION)_$corner.spef
+  set model_sdc $::env(WORK)/mau_model.sdc
+  set flat_figures $::env(WORK)/compare_flat_${corner}_$mode.tsv
   set wrapper $::env(WORK)/mau_view.v
 }
 
-# port groups of the func constraints
+# port groups
+# Each group is functional, scan or reset. The model of a functional group may be at most
+# 10 ps pessimistic, and no group may be optimistic by more than 1 ps.
 set groups {
-  hv_in        in  {hv_in_valid hv_in_data[*]}
-  hv_out_ready in  {hv_out_ready}
-  rp_request   in  {rp_req rp_write rp_addr[*] rp_wdata[*]}
-  scan_in      in  {scan_in[*]}
-  rst_n        in  {rst_n}
-  rp_rst_n     in  {rp_rst_n}
-  hv_in_ready  out {hv_in_ready}
-  hv_out       out {hv_out_valid hv_out_data[*]}
-  counters     out {cnt0_* cnt1_*}
-  rp_response  out {rp_ack rp_rdata[*]}
-  scan_out     out {scan_out[*]}
+  hv_in        in  functional {hv_in_valid hv_in_data[*]}
+  hv_out_ready in  functional {hv_out_ready}
+  rp_request   in  functional {rp_req rp_write rp_addr[*] rp_wdata[*]}
+  scan_in      in  scan       {scan_en scan_in[*]}
+  rst_n        in  reset      {rst_n}
+  rp_rst_n     in  reset      {rp_rst_n}
+  hv_in_ready  out functional {hv_in_ready}
+  hv_out       out functional {hv_out_valid hv_out_data[*]}
+  counters     out functional {cnt0_* cnt1_*}
+  rp_response  out functional {rp_ack rp_rdata[*]}
+  scan_out     out scan       {scan_out[*]}
 }
+set optimism_limit 1.0
+set pessimism_limit 10.0
 
 # Worst slack in ps of the paths from (in) or to (out) a port group, and the port on it.
 proc worst {direction patterns check} {
@@ -71,7 +77,7 @@ proc worst {direction patterns check} {
 
 proc figures {} {
   set rows {}
-  foreach {group direction patterns} $::groups {
+  foreach {group direction class patterns} $::groups {
     foreach check {max min} {
       set result [worst $direction $patterns $check]
       if {![llength $result]} {
@@ -88,7 +94,7 @@ proc read_constraints {} {
   if {![file exists $::model_sdc]} {
     fail "$::model_sdc missing (make views writes it)"
   }
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) $::mode
   read_sdc $::model_sdc
   set_propagated_clock [all_clocks]
 }
@@ -96,7 +102,7 @@ proc read_constraints {} {
 switch $side {
   flat {
     # flat timing of the final database
-    foreach file [list $::env(ODB) $prefix.spef] {
+    foreach file [list $::env(ODB) $spef] {
       if {![file exists $file]} {
         fail "$file missing"
       }
@@ -111,58 +117,51 @@ switch $side {
       read_liberty $library
     }
     read_db $::env(ODB)
-    read_spef $prefix.spef
+    read_spef $spef
     read_constraints
+
+    # every signal port but the clocks in exactly one group
+    set grouped {}
+    foreach {group direction class patterns} $groups {
+      foreach port [get_ports -quiet $patterns] {
+        set name [get_full_name $port]
+        if {[dict exists $grouped $name]} {
+          fail "$name is in groups [dict get $grouped $name] and $group"
+        }
+        dict set grouped $name $group
+      }
+    }
+    foreach port [get_ports *] {
+      if {[sta::port_direction $port] in {power ground}} continue
+      if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+      if {![dict exists $grouped [get_full_name $port]]} {
+        fail "[get_full_name $port] is in no port group"
+      }
+    }
 
     set handle [open $flat_figures w]
     foreach row [figures] {
       puts $handle [join $row \t]
     }
     close $handle
-
-    # wrapper for the abstract, with the block's ports as buses
-    set widths {}
-    set order {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[$bterm getSigType] in {POWER GROUND}} continue
-      set port [$bterm getName]
-      if {![regexp {^(.*)\[(\d+)\]$} $port -> base bit]} {
-        set base $port
-        set bit ""
-      }
-      if {![dict exists $widths $base]} {
-        lappend order $base
-        dict set widths $base [list [string tolower [$bterm getIoType]] $bit $bit]
-      } elseif {$bit ne ""} {
-        lassign [dict get $widths $base] io low high
-        dict set widths $base [list $io [expr {min($low, $bit)}] [expr {max($high, $bit)}]]
-      }
-    }
-    set handle [open $wrapper w]
-    puts $handle "module mau_view ([join $order {, }]);"
-    set connections {}
-    foreach base $order {
-      lassign [dict get $widths $base] io low high
-      set range [expr {$low eq "" ? "" : " \[$high:$low\]"}]
-      puts $handle "  $io$range $base;"
-      lappend connections ".$base\($base\)"
-    }
-    puts $handle "  mau view ([join $connections {, }]);"
-    puts $handle "endmodule"
-    close $handle
   }
 
   view {
-    # the Liberty view in place of the block, under the same constraints
-    foreach file [list $prefix.lib $wrapper $flat_figures] {
+    # the model in place of the block, under the same constraints
+    # The late library serves the max paths and the early one the min paths. The model's
+    # arcs carry the block's derates, so its cell is taken out of the constraints' derates.
+    foreach file [list ${model}_late.lib ${model}_early.lib $wrapper $flat_figures] {
       if {![file exists $file]} {
         fail "$file missing"
       }
     }
-    read_liberty $prefix.lib
+    read_liberty -max ${model}_late.lib
+    read_liberty -min ${model}_early.lib
     read_verilog $wrapper
     link_design mau_view
     read_constraints
+    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */mau]
+    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */mau]
 
     set flat {}
     set handle [open $flat_figures]
@@ -172,23 +171,18 @@ switch $side {
     }
     close $handle
 
-    set handle [open $::env(WORK)/compare_$corner.tsv w]
+    set handle [open $::env(WORK)/compare_${corner}_$mode.tsv w]
     foreach row [figures] {
       lassign $row group direction check slack port
       lassign [dict get $flat $group,$check] flat_slack flat_port
-      if {$slack eq "none" || $flat_slack eq "none"} {
-        set difference -
-      } else {
-        set difference [format %.1f [expr {$slack - $flat_slack}]]
-      }
       set check [expr {$check eq "max" ? "setup" : "hold"}]
-      puts $handle [join [list $::env(REVISION) $corner $group $direction $check $flat_slack $slack $difference $flat_port] \t]
+      puts $handle [join [list $::env(REVISION) $corner $mode $group $direction $check $flat_slack $slack $flat_port] \t]
     }
     close $handle
   }
 
   table {
-    # both checks of a group on one line, then the largest difference of each kind
+    # both checks of a group on one line
     set rows {}
     foreach table $::env(TABLES) {
       if {![file exists $table]} {
@@ -196,76 +190,89 @@ switch $side {
       }
       set handle [open $table]
       while {[gets $handle line] >= 0} {
-        lassign [split $line \t] revision corner group direction check flat_slack slack difference port
-        dict set rows [list $revision $corner $group $direction] $check [list $flat_slack $slack $difference $port]
+        lassign [split $line \t] revision corner mode group direction check flat_slack slack port
+        dict set rows [list $revision $corner $mode $group $direction] $check [list $flat_slack $slack $port]
       }
       close $handle
     }
+    set class_of {}
+    foreach {group direction class patterns} $groups {
+      dict set class_of $group $class
+    }
 
-    # The resets are bounded by set_max_delay -ignore_clock_latency, which the view can
-    # only hold as a setup arc against the clock, so they are summed up apart.
-    set resets {rst_n rp_rst_n}
-    set line_format "%-8s %-6s %-13s %-5s %11s %11s %11s %11s %11s %11s  %s"
-    set lines [list [format $line_format revision corner group ports setup_flat setup_view setup_diff \
-      hold_flat hold_view hold_diff worst_port_flat]]
+    # Optimism is the view's slack above flat's, pessimism the view's slack below it. A
+    # check that only flat timing makes is counted as optimistic without bound, and one
+    # that only the view makes as pessimistic without bound.
+    set line_format "%-8s %-6s %-5s %-12s %-3s %9s %9s %9s %9s   %9s %9s %9s %9s  %s"
+    set lines [list [format $line_format revision corner mode group "" setup setup setup setup hold hold hold hold worst] \
+      [format $line_format "" "" "" "" ports flat view optimism pessimism flat view optimism pessimism "port (flat)"]]
+    set failures {}
     set largest {}
-    set by_corner {}
     dict for {key checks} $rows {
-      lassign $key revision corner group direction
+      lassign $key revision corner mode group direction
+      set class [dict get $class_of $group]
       set cells {}
       foreach check {setup hold} {
-        lassign [dict get $checks $check] flat_slack slack difference port
-        lappend cells $flat_slack $slack $difference
-        if {$difference eq "-"} continue
-        set kind [expr {$group in $resets ? "reset $check" : "$direction $check"}]
-        if {![dict exists $largest $kind] || abs($difference) > abs([lindex [dict get $largest $kind] 0])} {
-          dict set largest $kind [list $difference $revision $corner $group $flat_slack $slack]
+        lassign [dict get $checks $check] flat_slack slack port
+        if {$flat_slack eq "none" && $slack eq "none"} {
+          lappend cells - - - -
+          continue
         }
-        set place [list $revision $corner $kind]
-        if {![dict exists $by_corner $place] || abs($difference) > abs([lindex [dict get $by_corner $place] 0])} {
-          dict set by_corner $place [list $difference $group]
+        if {$slack eq "none"} {
+          set optimism inf
+          set pessimism 0.0
+        } elseif {$flat_slack eq "none"} {
+          set optimism 0.0
+          set pessimism inf
+        } else {
+          set optimism [expr {max(0.0, $slack - $flat_slack)}]
+          set pessimism [expr {max(0.0, $flat_slack - $slack)}]
         }
-      }
-      lappend lines [format $line_format $revision $corner $group $direction {*}$cells [lindex [dict get $checks setup] 3]]
-    }
-
-    set kinds {{in setup} {in hold} {out setup} {out hold} {reset setup}}
-    lappend lines "" "largest difference of each revision and corner:"
-    set summary_format "%-8s %-6s %-20s %-20s %-20s %-20s %s"
-    lappend lines [format $summary_format revision corner {*}$kinds]
-    foreach revision [lsort -unique [lmap place [dict keys $by_corner] {lindex $place 0}]] {
-      foreach corner {SS TT FF} {
-        set cells {}
-        foreach kind $kinds {
-          if {[dict exists $by_corner [list $revision $corner $kind]]} {
-            lassign [dict get $by_corner [list $revision $corner $kind]] difference group
-            lappend cells [format "%+.1f %s" $difference $group]
-          } else {
-            lappend cells -
+        set place "$revision $corner $mode $group $check"
+        if {$optimism > $optimism_limit} {
+          lappend failures "$place: the model is optimistic by [format %.1f $optimism] ps (limit $optimism_limit ps)"
+        }
+        if {$class eq "functional" && $pessimism > $pessimism_limit} {
+          lappend failures "$place: the model of a functional group is pessimistic by [format %.1f $pessimism] ps (limit $pessimism_limit ps)"
+        }
+        foreach {kind value} [list optimism $optimism pessimism $pessimism] {
+          set largest_key [list $class $kind]
+          if {![dict exists $largest $largest_key] || $value > [lindex [dict get $largest $largest_key] 0]} {
+            dict set largest $largest_key [list $value $place]
           }
         }
-        if {[lsort -unique $cells] ne "-"} {
-          lappend lines [format $summary_format $revision $corner {*}$cells]
+        lappend cells $flat_slack $slack [format %.1f $optimism] [format %.1f $pessimism]
+      }
+      lappend lines [format $line_format $revision $corner $mode $group $direction {*}$cells [lindex [dict get $checks setup] 2]]
+    }
+
+    lappend lines "" "largest of each class of port group:"
+    foreach class {functional scan reset} {
+      foreach kind {optimism pessimism} {
+        if {[dict exists $largest [list $class $kind]]} {
+          lassign [dict get $largest [list $class $kind]] value place
+          lappend lines [format "  %-10s %-9s %7.1f ps  %s" $class $kind $value $place]
+        } else {
+          lappend lines [format "  %-10s %-9s     none" $class $kind]
         }
       }
     }
-
-    lappend lines "" "largest differences (diff is view minus flat, above 0 where the view is optimistic):"
-    foreach kind $kinds {
-      if {![dict exists $largest $kind]} {
-        lappend lines [format "  %-12s none" $kind]
-        continue
-      }
-      lassign [dict get $largest $kind] difference revision corner group flat_slack slack
-      lappend lines [format "  %-12s %+7.1f  %s %s %s (flat %s, view %s)" $kind $difference $revision $corner $group $flat_slack $slack]
+    lappend lines ""
+    foreach failure $failures {
+      lappend lines "FAIL: $failure"
     }
+    if {[llength $failures]} {
+      lappend lines "views-compare: FAIL, [llength $failures] checks of port groups beyond their limits"
+    } else {
+      lappend lines "views-compare: PASS, no group optimistic by more than $optimism_limit ps and no functional group pessimistic by more than $pessimism_limit ps"
+    }
+
     set handle [open $::env(OUT) w]
-    puts $handle "worst slack in ps from and to each port group, func mode, port delays counted from the clock port"
+    puts $handle "worst slack in ps from and to each port group, port delays counted from the clock port"
     puts $handle [join $lines \n]
     close $handle
-  }
-
-  default {
-    fail "unknown side $side"
+    if {[llength $failures]} {
+      exit 1
+    }
   }
 }
