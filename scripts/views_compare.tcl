@@ -202,7 +202,8 @@ switch $side {
 
     # Optimism is the view's slack above flat's, pessimism the view's slack below it. A
     # check that only flat timing makes is counted as optimistic without bound, and one
-    # that only the view makes as pessimistic without bound.
+    # that only the view makes as pessimistic without bound. A group without a timed path
+    # fails too, except for the resets' hold, which the constraints leave out.
     set line_format "%-8s %-6s %-5s %-12s %-3s %9s %9s %9s %9s   %9s %9s %9s %9s  %s"
     set lines [list [format $line_format revision corner mode group "" setup setup setup setup hold hold hold hold worst] \
       [format $line_format "" "" "" "" ports flat view optimism pessimism flat view optimism pessimism "port (flat)"]]
@@ -215,6 +216,9 @@ switch $side {
       foreach check {setup hold} {
         lassign [dict get $checks $check] flat_slack slack port
         if {$flat_slack eq "none" && $slack eq "none"} {
+          if {$class ne "reset" || $check ne "hold"} {
+            lappend failures "$revision $corner $mode $group $check: flat timing times no path, so the model cannot be judged"
+          }
           lappend cells - - - -
           continue
         }
