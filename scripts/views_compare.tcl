@@ -272,7 +272,7 @@ switch $side {
     }
 
     set handle [open $::env(OUT) w]
-    puts $handle "worst slack in ps from and to each port group, port delays counted from the clock port"
+    puts $handle "worst slack in ps from and to each port group, port delays counted from the clock port (scripts/views_compare.tcl)"
     puts $handle [join $lines \n]
     close $handle
     if {[llength $failures]} {

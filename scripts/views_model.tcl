@@ -39,9 +39,12 @@ if {[catch {port_slacks} rows]} {
   fail $rows
 }
 set view {}
+set handle [open $work/written_slacks_${corner}_$mode.tsv w]
 foreach row $rows {
   dict set view [lrange $row 0 5] [lindex $row 6]
+  puts $handle [join $row \t]
 }
+close $handle
 set flat {}
 set handle [open $flat_slacks]
 while {[gets $handle line] >= 0} {
