@@ -191,7 +191,7 @@ A metal-only change starts from a fix on the RTL reduced to a few gates, each ta
 Views
 -----
 
-Strawberry-MAU is handed to chip integration as a set of views of each revision. ``make views`` writes them from the revision's final database, the finish stage's ``6_final.odb``, into ``build/views/A`` and ``build/views/B``. Every file name carries the revision, and the timing views also the corner. No view is committed, and a view that cannot be written fails the target.
+Strawberry-MAU is handed to chip integration as a set of views of each revision. ``make views`` writes them from the revision's final database, the finish stage's ``6_final.odb``, into ``build/views/A`` and ``build/views/B``. With ``VIEWS_FLOW`` set to another checkout's ``build/flow``, it writes them from that checkout's final databases as they stand and runs no flow. Every file name carries the revision, and the timing views also the corner and the mode. Each file but the GDS begins with a comment that names the script that wrote it. No view is committed, and a view that cannot be written fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -209,44 +209,28 @@ Strawberry-MAU is handed to chip integration as a set of views of each revision.
      - netlist with supply pins and every instance, for LVS
    * - ``mau_A_SS.spef``, ``_TT``, ``_FF``
      - extracted parasitics. The kit has one set of extraction rules, so the three files hold the same parasitics.
-   * - ``mau_A_SS.lib``, ``_TT``, ``_FF``
-     - timing model of cell ``mau`` in mode ``func``, library ``mau_A_SS`` and so on
+   * - ``mau_A_SS_func_late.lib``, ``mau_A_SS_func_early.lib``, and the same for ``_TT``, ``_FF`` and mode ``shift``
+     - timing model of cell ``mau`` at each corner in each mode, with the late and the early clock-to-output delays
    * - ``mau_A_func.sdc``, ``mau_A_shift.sdc``
      - the block's constraints of each mode, as read on the extracted layout at SS, with port delays referred to the register nearest the mean clock arrival
 
 Timing model
 ~~~~~~~~~~~~
 
-Each corner's model is written by OpenSTA's ``write_timing_model`` in a session that has only that corner's libraries loaded, on the extracted layout, in mode ``func``. Its constraints are those of the block without ``set_driving_cell``, because the tool counts an input's driving cell into every arc from it, the clock port's included. Inputs carry setup and hold checks against the clock port, and outputs carry clock-to-output delays over the output load. Every arc includes the block's clock insertion delay, so the top level sees the block's registers as they are clocked inside it. There is no model of mode ``shift``.
+The timing model of each corner and mode is cell ``mau`` in two libraries, one late and one early. Inputs carry setup and hold checks against their clock port, and outputs carry clock-to-output delays over the output load. Every arc includes the block's clock insertion delay, so the top level sees the block's registers as they are clocked inside it, and every arc includes the block's derates. The two libraries hold the same checks, and differ in the clock-to-output delays only, which are the late arrivals in the late library and the early arrivals in the early one.
 
-The model differs from flat timing of the same layout in three known ways. The tool sets the timing derates aside while it writes the model, so the 5% derates on the data path and on the capture clock are missing from the input checks. Each clock-to-output arc holds the late arrival only, which hold analysis then takes as the early one. The resets ``rst_n`` and ``rp_rst_n`` are bounded in the block by ``set_max_delay -ignore_clock_latency``, which the model can only hold as a setup check against the clock, so it credits them the insertion delay that the bound leaves out.
+A top level reads the late library for max paths and the early one for min paths, with ``read_liberty -max`` and ``read_liberty -min`` in a session of one corner, or with ``define_scene`` and its ``-liberty_max`` and ``-liberty_min`` lists in OpenSTA. It sets the derates of cell ``mau`` to 1 (``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0`` on ``[get_lib_cells */mau]``), since the arcs already hold the block's. A top level that leaves its own derates on the cell is pessimistic rather than optimistic, because the late delays grow, the early ones shrink and the checks are not derated. The clocks must be propagated, since OpenSTA takes the model's internal clock latency out of its clock-to-output delays under an ideal clock. The checks of ``rst_n`` and ``rp_rst_n`` hold the delay from the pin to the first synchronizer stage with that stage's setup time, and give the block's 1 ns bound under the block's own ``set_max_delay -ignore_clock_latency`` from the reset ports. A top level that times the resets by the model must carry that exception to the instance's pins, or the checks become setup checks against the clock at the instance.
 
-``make views-compare`` measures these differences. For each revision and corner it times the database flat and the model in place of the block, each under the constraints that the model was written from and on the same parasitics, and gives the worst slack from and to each port group. Port delays count from the clock port in both, since the model has no register to refer them to, so those slacks are not sign-off's. On the databases of release 1.1 (runs a24 and b11), the model was optimistic by at most the following.
+The model is made in two steps, because OpenSTA's ``write_timing_model`` cannot write it whole. The tool sets the timing derates aside while it searches, so its checks and delays leave out the block's 5% derates on data and clocks. It keeps one clock-to-output delay for each arc, the late arrival, which hold analysis then takes as the early one. Its input checks come from the data delay and the capture clock's latency alone, without the path exceptions, so the resets' bound becomes a setup check that credits the clock insertion delay. None of the three can be changed by a setting or by the constraints of the session that writes the model. ``scripts/views_model.tcl`` therefore moves each arc of the written model onto flat timing, after the tool has written it:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 20 55
+#. ``scripts/views_liberty.tcl`` reads the database with only the corner's libraries and the extracted parasitics, under the block's constraints without ``set_driving_cell`` (the tool would count an input's driving cell into every arc from that input, the clock port's included). It times the block flat, with the derates, and keeps the worst slack at every port bit for each transition at the port, each check and each clock edge: from an input to the clock edge that captures it, and to an output from the clock edge that launches it. Then it writes the model with ``write_timing_model``.
+#. ``scripts/views_model.tcl`` times the written model in place of the block under the same constraints and takes the same slacks. It raises each check and each late clock-to-output table by the model's excess slack over flat timing, and lowers each early clock-to-output table by it, so that the model gives flat timing's slack at every port bit. The tables keep their shape over the output load. The generator stops if flat timing has a path that no table of the written model holds, or if the written model has an arc of a kind that it does not move.
 
-   * - paths
-     - model optimistic by
-     - where
-   * - inputs, setup
-     - 49.7 ps
-     - revision A, SS, ``scan_in``. The functional ports took 15.6 to 47.4 ps, the most at SS on ``hv_out_ready``.
-   * - inputs, hold
-     - 47.0 ps
-     - revision A, SS, ``hv_out_ready``
-   * - outputs, setup
-     - 1.9 ps
-     - revision B, SS, ``scan_out``, and at most 0.5 ps on the functional ports
-   * - outputs, hold
-     - 29.4 ps
-     - revision A, SS, the counter lanes
-   * - resets, setup
-     - 666.3 ps
-     - revision A, SS, ``rst_n``
+In mode ``shift`` the model's constraints hold ``scan_en`` at 1 on the scan flops' ``SE`` pins rather than on the port, and time no path from the port. OpenSTA carries no clock through the kit's clock gates while their ``SE`` pin is held at 1, so under the block's constraints as they stand no register behind a clock gate is timed in mode ``shift``, ``scan_out`` and the counter lanes included. The clock gates' ``SE`` pins are left free, which passes the clock as the gates do in scan shift.
 
-On runs a18 and b7, with the derates left out of both sessions (revision B at SS), the model's input checks matched flat timing to 0.1 ps, and the hold of its outputs stayed 15.9 to 30.1 ps optimistic; that trial was not repeated on runs a21, b9, a24 and b11. A top level that times the block by its model should therefore keep at least the figures above as margin on the block's input paths and on the hold of its output paths, or time those paths flat with the block's netlist and parasitics. The reset bounds are held by the block's own sign-off and do not carry over to the model.
+``make views-compare`` holds every model to flat timing. For each revision, corner and mode it times the database flat and the model in place of the block, each under the constraints that the model was written from and on the same parasitics, and gives the worst slack from and to each port group, with the model's optimism and pessimism. Port delays count from the clock port in both, since the model has no register to refer them to, so those slacks are not sign-off's. The target fails when a group is optimistic by more than 1 ps, when a functional group is pessimistic by more than 10 ps, and when flat timing times no path of a group, other than the resets' hold, which the constraints leave out. The port groups are those of the header links, the register port and the counter lanes (functional), ``scan_en`` with ``scan_in`` and ``scan_out`` (scan), and each reset.
+
+FIGURES
 
 Figures of the final layouts
 ----------------------------

@@ -26,20 +26,21 @@ proc port_slacks {} {
     set direction [sta::port_direction $port]
 
     if {$direction eq "input"} {
-      foreach transition {rise fall} {
-        foreach end [find_timing_paths -${transition}_from $port -path_delay min_max \
-                       -group_path_count 1 -endpoint_path_count 1] {
-          if {[$end is_output_delay]} {
-            error "$name reaches an output through the block, which the model has no arc for"
-          }
-          set edge [$end target_clk_edge]
-          if {$edge eq "NULL"} {
-            error "$name has a [$end min_max] path to [get_full_name [$end pin]] with no capturing clock"
-          }
-          set key [list $name $direction $transition [$end min_max] [get_name [$edge clock]] [$edge transition]]
-          set slack [sta::time_sta_ui [$end slack]]
-          if {![dict exists $found $key] || $slack < [dict get $found $key]} {
-            dict set found $key $slack
+      # One search for each capturing clock, because the paths of set_max_delay form one
+      # group whatever their clock, and a model pin holds the checks of every clock.
+      foreach clock [all_clocks] {
+        foreach transition {rise fall} {
+          foreach end [find_timing_paths -${transition}_from $port -to $clock -path_delay min_max \
+                         -group_path_count 1 -endpoint_path_count 1] {
+            if {[$end is_output_delay]} {
+              error "$name reaches an output through the block, which the model has no arc for"
+            }
+            set edge [$end target_clk_edge]
+            set key [list $name $direction $transition [$end min_max] [get_name [$edge clock]] [$edge transition]]
+            set slack [sta::time_sta_ui [$end slack]]
+            if {![dict exists $found $key] || $slack < [dict get $found $key]} {
+              dict set found $key $slack
+            }
           }
         }
       }
