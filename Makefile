@@ -317,13 +317,16 @@ signoff-pins:
 # sessions of their own, from the extracted layout. A view that is missing or empty fails
 # the target. With make -j2 views both revisions are written at once. VIEWS_FLOW names
 # another checkout's flow folder: the views are then written from its final databases as
-# they stand, and no flow is run.
+# they stand, and no flow is run. VIEWS_CORNERS and VIEWS_MODES narrow both targets to
+# some corners or modes.
 VIEWS_REVISIONS ?= $(SIGNOFF_REVISIONS)
 VIEWS_THREADS ?= 2
 VIEWS_FLOW ?=
 VIEWS_HOME ?= build/views
-views_corners := SS TT FF
-views_modes := func shift
+VIEWS_CORNERS ?= SS TT FF
+VIEWS_MODES ?= func shift
+views_corners = $(VIEWS_CORNERS)
+views_modes = $(VIEWS_MODES)
 views_results = $(if $(VIEWS_FLOW),$(VIEWS_FLOW)/$(FLOW_REVISION)/results/asap7/mau/base,$(flow_results))
 views_dir = $(VIEWS_HOME)/$(FLOW_REVISION)
 views_work = $(VIEWS_HOME)/work/$(FLOW_REVISION)
