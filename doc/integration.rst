@@ -221,16 +221,14 @@ The timing model of each corner and mode is cell ``mau`` in two libraries, one l
 
 A top level reads the late library for max paths and the early one for min paths, with ``read_liberty -max`` and ``read_liberty -min`` in a session of one corner, or with ``define_scene`` and its ``-liberty_max`` and ``-liberty_min`` lists in OpenSTA. It sets the derates of cell ``mau`` to 1 (``set_timing_derate -early 1.0 -cell_delay`` and ``-late 1.0`` on ``[get_lib_cells */mau]``), since the arcs already hold the block's. A top level that leaves its own derates on the cell is pessimistic rather than optimistic, because the late delays grow, the early ones shrink and the checks are not derated. The clocks must be propagated, since OpenSTA takes the model's internal clock latency out of its clock-to-output delays under an ideal clock. The checks of ``rst_n`` and ``rp_rst_n`` hold the delay from the pin to the first synchronizer stage with that stage's setup time, and give the block's 1 ns bound under the block's own ``set_max_delay -ignore_clock_latency`` from the reset ports. A top level that times the resets by the model must carry that exception to the instance's pins, or the checks become setup checks against the clock at the instance.
 
-The model is made in two steps, because OpenSTA's ``write_timing_model`` cannot write it whole. The tool sets the timing derates aside while it searches, so its checks and delays leave out the block's 5% derates on data and clocks. It keeps one clock-to-output delay for each arc, the late arrival, which hold analysis then takes as the early one. Its input checks come from the data delay and the capture clock's latency alone, without the path exceptions, so the resets' bound becomes a setup check that credits the clock insertion delay. None of the three can be changed by a setting or by the constraints of the session that writes the model. ``scripts/views_model.tcl`` therefore moves each arc of the written model onto flat timing, after the tool has written it:
+The model is made in two steps, because OpenSTA's ``write_timing_model`` cannot write it whole. The tool sets the timing derates aside while it searches, so its checks and delays leave out the block's 5% derates on data and clocks. It keeps one clock-to-output delay for each arc, the late arrival, which hold analysis then takes as the early one. Its input checks come from the data delay and the capture clock's latency alone, without the path exceptions, so the resets' bound becomes a setup check that credits the clock insertion delay. None of the three can be changed by a setting of the tool or by the constraints of the session that writes the model, so no session can write the model with them. The project therefore lets the tool write the model and then adds each arc's difference from flat timing with a generator, ``scripts/views_model.tcl``:
 
 #. ``scripts/views_liberty.tcl`` reads the database with only the corner's libraries and the extracted parasitics, under the block's constraints without ``set_driving_cell`` (the tool would count an input's driving cell into every arc from that input, the clock port's included). It times the block flat, with the derates, and keeps the worst slack at every port bit for each transition at the port, each check and each clock edge: from an input to the clock edge that captures it, and to an output from the clock edge that launches it. Then it writes the model with ``write_timing_model``.
-#. ``scripts/views_model.tcl`` times the written model in place of the block under the same constraints and takes the same slacks. It raises each check and each late clock-to-output table by the model's excess slack over flat timing, and lowers each early clock-to-output table by it, so that the model gives flat timing's slack at every port bit. The tables keep their shape over the output load. The generator stops if flat timing has a path that no table of the written model holds, or if the written model has an arc of a kind that it does not move.
+#. ``scripts/views_model.tcl`` times the written model in place of the block under the same constraints and takes the same slacks. It raises each check and each late clock-to-output table by the model's excess slack over flat timing, and lowers each early clock-to-output table by it, so that the model gives flat timing's slack at every port bit. The tables keep their shape over the output load. A table whose check only the model makes is kept as written, which is pessimistic. The generator stops if flat timing has a path that no table of the written model holds, if neither timing reaches a table, or if the written model has an arc of a kind that it does not move.
 
 In mode ``shift`` the model's constraints hold ``scan_en`` at 1 on the scan flops' ``SE`` pins rather than on the port, and time no path from the port. OpenSTA carries no clock through the kit's clock gates while their ``SE`` pin is held at 1, so under the block's constraints as they stand no register behind a clock gate is timed in mode ``shift``, ``scan_out`` and the counter lanes included. The clock gates' ``SE`` pins are left free, which passes the clock as the gates do in scan shift.
 
 ``make views-compare`` holds every model to flat timing. For each revision, corner and mode it times the database flat and the model in place of the block, each under the constraints that the model was written from and on the same parasitics, and gives the worst slack from and to each port group, with the model's optimism and pessimism. Port delays count from the clock port in both, since the model has no register to refer them to, so those slacks are not sign-off's. The target fails when a group is optimistic by more than 1 ps, when a functional group is pessimistic by more than 10 ps, and when flat timing times no path of a group, other than the resets' hold, which the constraints leave out. The port groups are those of the header links, the register port and the counter lanes (functional), ``scan_en`` with ``scan_in`` and ``scan_out`` (scan), and each reset.
-
-FIGURES
 
 Figures of the final layouts
 ----------------------------
