@@ -1,7 +1,7 @@
 Strawberry-MAU design review
 ============================
 
-The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C13 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
+The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C20 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,38 @@ The design plan of Strawberry-MAU was checked against the requirements by workin
      - serious
      - The session writes its swaps as a list, and a sixth session applies them to the routed database by ``swapMaster`` alone and stops if any net's wire came or went; a probe that destroys one wire after the swaps stops at that guard.
      - Sign-off of run a22 (SIGNOFF FAIL: routing, lvs, parasitics) and of run a23 on the same routed database (SIGNOFF PASS, 28 passed); the guard probe in Runs a22, b10 and a23, section Changes since runs a21 and b9.
+   * - C14
+     - The Liberty view of each revision was optimistic against flat timing of the same database, corner, constraints and parasitics: on release 1.1's databases (runs a24 and b11), revision A's SS view by 49.7 ps on the setup of ``scan_in``, up to 47.4 ps on the functional inputs (``hv_out_ready``), 47.0 ps on the hold of ``hv_out_ready``, 29.4 ps on the output hold of the counter lanes and 666 ps on ``rst_n``, and no view of mode ``shift`` existed. A top level timed by these views passes paths that fail flat.
+     - serious
+     - Each model is written by the tool and then moved onto flat timing of the same database by a generator (``scripts/views_model.tcl``), which raises each check and late clock-to-output table and lowers each early one by the arc's difference, into a late and an early library for each corner and mode, ``func`` and ``shift``. The top level reads them with ``read_liberty -max`` and ``-min`` (Strawberry-MAU integration notes, section Timing model). ``make views-compare`` fails when a port group is optimistic by more than 1 ps or a functional group pessimistic by more than 10 ps.
+     - ``make views-compare`` on the views of runs a25 and b12 (passed for both revisions, three corners and two modes, no group optimistic or pessimistic at its worst port), and on models written as in release 1.1 on run a25's database (failed, 60 group checks beyond their limits, up to 66.3 ps on a functional group).
+   * - C15
+     - The ECO's sessions loaded the database without the flow's list of cells not to use, so hold repair placed HB4xp67 delay cells that synthesis, placement, the tree and routing repair may not use: 93 in revision A and 50 in revision B (runs a24 and b11).
+     - minor
+     - Every ECO session applies the flow's list (``flow_dont_use``) after loading the database, and stops if the list is not given. Hold is repaired without the delay cells. ``make check-cells`` fails a final database that holds a cell of the list, except the clock gates of the wrappers and the tree and the fill cells, and runs in ``make signoff`` for each revision.
+     - ``make check-cells`` on the final databases of runs a25 and b12 (no cell of the list outside the rules; the ECO's hold repair placed 31 and 13 buffers of the flow's usual cells), and ``make check-cells-bad``, which a copy of run b12's final database with one buffer swapped to HB4xp67 fails.
+   * - C16
+     - The block had no spare cells, so a functional fix found after the base layers are made, a wrong opcode decode say, would need a full new mask set.
+     - serious
+     - Spare groups of ten cells (inverter, buffer, NAND, NOR, AOI, OAI, XOR, AO22 as a multiplexer, a flop and a tie-low cell) are added after global placement, every input tied low and every output open, within 20 um of every row site (specification, section Spare cells). ``make check-spares`` checks count, mix, ties, open outputs, scan and reach in ``make signoff``.
+     - ``make check-spares`` on runs a25 and b12 (159 and 156 groups, every row site within 19.60 and 17.93 um of a spare of each function), ``make check-spares-bad`` on copies of run b12's final database (a removed group fails on reach, an untied input on ties), and sign-off of run b12 with the groups in place.
+   * - C17
+     - Revision B's netlist with scan is frozen by construction, since both flows read revision A's synthesis, but no check showed it.
+     - minor
+     - Both revisions' sign-off configurations hold a frozen check against the netlist with scan, keeping ``logic``, with the spare groups excepted and the reason given.
+     - Sign-off's frozen check on runs a25 and b12 (passed, the spare groups excepted).
+   * - C18
+     - Revision A's routed layout had 85 pins over the slew limit before the ECO (runs a21, a22 and a24), on two nets of placement buffers that reach nine loads 110 um away: 287 ps estimated after placement with the flow's wire values, 480 ps extracted. Revision B had 47 (run b11). No repair before the ECO changed them.
+     - minor
+     - Slew is repaired to 20% inside the Liberty limits in placement, after the tree and at global route. The ECO buffers each group of loads that is still far from its driver after its own repair_design, since in run a25 the global route stage left one long net at 307.9 ps (estimated) that extracted at 326 ps, and the ECO's long-wire buffer left it at 335 ps.
+     - Revision B's ECO started with no slew violation (run b12). Revision A's started with four pins of one net over the limit (325.9 ps at worst, run a25), and sign-off failed it on slew; the ECO's new step, tried on a copy of run a25's routed database, left no pin over the limit. Open until a whole flow with the step has run.
+   * - C19
+     - A release run took 7:16:18 on a slower machine of the same kind, beyond a working session, and a stopped ``make signoff`` started again from the beginning.
+     - minor
+     - ``make signoff`` resumes a stopped run in the same clone: each flow keeps every stage whose inputs are unchanged, global and detailed routing have stamps of their own, and every other step keeps an earlier pass while the files that it reads keep their SHA-256 sums. The table names the steps taken over and the stages kept.
+     - Run a25 and b12, stopped two minutes into revision A's detailed routing and resumed with both flows kept up to their global routes (Runs a25 and b12, section Starts and the resumed run), and the stub runs of the scheduler.
+   * - C20
+     - Detailed routing started from about 62,000 violations in revision A and 60,000 in revision B and took most of the flow's time, with the standard cells packed into the middle 60% of the length.
+     - minor
+     - None adopted. A trial placement of revision A at a target density of 0.45 in place of 0.62 spread the violations along the length and cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire and 3,100 more cells; it was not carried to sign-off, so the flow keeps 0.62.
+     - Runs a25 and b12, section Detailed routing and the placement density: the violations after the second iteration by position, layer and rule, and the trial's figures at global route and after two iterations.

@@ -36,7 +36,7 @@ SRAM timing and power rest on the kit's typical-only views, so every figure that
 
 ## Since release 1.1
 
-The flow now adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run. Runs a25 and b12 (commit bffa4d3, record `runs/a25_b12_spares_and_cell_list.rst`) were one `make signoff` in the working checkout, stopped on purpose in detailed routing and resumed. Revision B gave SIGNOFF PASS (setup +20.8 ps, hold +10.2 ps, lock and frozen checks included), and revision A failed on slew alone: four pins of one net, 335.0 ps at SS against 320 ps. Commit 4233536 adds an ECO step for such nets, which cleared them on a copy of run a25's routed database. Release 1.1's figures above stand until release 1.2 is run.
+The flow now adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run. Runs a25 and b12 (commit bffa4d3, record `runs/a25_b12_spares_and_cell_list.rst`) were one `make signoff` in the working checkout, stopped on purpose in detailed routing and resumed. Revision B gave SIGNOFF PASS (setup +20.8 ps, hold +10.2 ps, lock and frozen checks included), and revision A failed on slew alone: four pins of one net, 335.0 ps at SS against 320 ps. Commit 4233536 adds an ECO step for such nets, which cleared them on a copy of run a25's routed database. The hand-off timing models are now a late and an early library for each corner and for modes `func` and `shift`, moved onto flat timing by `scripts/views_model.tcl`, and `make views-compare` fails on any port group optimistic by more than 1 ps; on runs a25 and b12 it passed with no group optimistic, where models written as in release 1.1 failed it by up to 66.3 ps on a functional group (Strawberry-MAU integration notes, section Timing model). Release 1.1's figures above stand until release 1.2 is run.
 
 ## Open items and known weaknesses
 
@@ -96,7 +96,7 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make signoff` | for revisions A and B side by side: the flow from a clean checkout to GDS, the whole sign-off runs with `--record` (`mau-A`, and `mau-B` generated from it), and the project's own checks, with wall time, the largest process and the machine's peak memory. Each revision's sign-off run and checks start when its own flow ends, four steps at most at once (`SIGNOFF_JOBS`); a failed synthesis or flow leaves the steps that read it NOT RUN. A stopped run resumes when `make signoff` is run again in the same clone: the flows keep each finished stage whose inputs are unchanged, and every other step that passed keeps its verdict, log and figures while the files that it reads are unchanged. The table marks such a step as taken over and names the flow stages kept and run |
 | `make signoff-clean` | removes the sign-off records and both revisions' flows, so that the next `make signoff` starts afresh, as in a clean clone |
 | `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
-| `make views-compare` | each Liberty view against flat timing of the same database, corner, constraints and parasitics, worst slack for each port group (Strawberry-MAU integration notes, section Timing model) |
+| `make views-compare` | each model against flat timing of the same database, corner, mode, constraints and parasitics, worst slack for each port group; fails on a group optimistic by more than 1 ps or a functional group pessimistic by more than 10 ps (Strawberry-MAU integration notes, section Timing model) |
 | `make integration-report RUN="a24 and b11"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
 | `make image` | the layout picture of a database |
 | `make check-floorplan`, `check-floorplan-bad`, `check-utilization`, `check-pins`, `check-skew`, `check-vt`, `check-xprop`, `check-scan`, `check-scan-bad`, `check-spares`, `check-spares-bad`, `check-cells`, `check-cells-bad` | the project's own checks; `check-spares` judges the spare groups (count, mix, ties, open outputs, scan, reach) and `check-cells` the cells of the flow's list of cells not to use, and each `-bad` target shows its check failing on faulty copies of the database |
