@@ -95,7 +95,7 @@ The CI database is therefore held to constraints, taps, macros, pins and chains,
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | the flow of revision A (`FLOW_REVISION=B` for revision B), each stage saving its database under `build/flow/A`; `eco` repairs timing on the extracted routed layout and feeds `finish` |
 | `make signoff` | for revisions A and B side by side: the flow from a clean checkout to GDS, the whole sign-off runs with `--record` (`mau-A`, and `mau-B` generated from it), and the project's own checks, with wall time, the largest process and the machine's peak memory. Each revision's sign-off run and checks start when its own flow ends, four steps at most at once (`SIGNOFF_JOBS`); a failed synthesis or flow leaves the steps that read it NOT RUN. A stopped run resumes when `make signoff` is run again in the same clone: the flows keep each finished stage whose inputs are unchanged, and every other step that passed keeps its verdict, log and figures while the files that it reads are unchanged. The table marks such a step as taken over and names the flow stages kept and run |
 | `make signoff-clean` | removes the sign-off records and both revisions' flows, so that the next `make signoff` starts afresh, as in a clean clone |
-| `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a Liberty view for each corner, each written in its own session, and the SDC of each mode, under `build/views` |
+| `make views` | hand-off views of both revisions (`make -j2 views` writes them at once): GDS, LEF, netlists, SPEF, a late and an early timing library for each corner and mode, each corner written in its own session, and the SDC of each mode, under `build/views` |
 | `make views-compare` | each model against flat timing of the same database, corner, mode, constraints and parasitics, worst slack for each port group; fails on a group optimistic by more than 1 ps or a functional group pessimistic by more than 10 ps (Strawberry-MAU integration notes, section Timing model) |
 | `make integration-report RUN="a24 and b11"` | the figures of the integration notes (insertion delays, worst paths, port groups against their budgets, Vt mix, pin counts, and sign-off's power and drop) from both revisions' final databases, written into `doc/integration_figures.rst` with the runs named |
 | `make image` | the layout picture of a database |
