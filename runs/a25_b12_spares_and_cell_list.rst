@@ -134,6 +134,27 @@ Commit 4233536 adds a step to the ECO's repair session: the loads of each net ov
 
 The swap sessions and sign-off have not run on that result, and revision B's ECO, which had no pin over the limit, takes no such buffer.
 
+Run a26: revision A with the ECO step
+-------------------------------------
+
+Run a26 is revision A's flow of commit 4233536 in a work folder of its own (``make FLOW_REVISION=A2 gds`` on a copy of run a25's work folder, whose stamps kept every stage up to detailed routing), so the ECO, the finish stage and a sign-off run were made again from run a25's routed database. The ECO's new step put one buffer among the twelve loads, and the result matched the trial on the copy:
+
+.. code-block:: text
+
+   eco: buffer eco_slew_1 among 12 loads of net38604, first on net26078
+   eco: after the swaps: setup 7.5 ps (TNS 0.0 ps), hold 9.6 ps, 0 slew and 0 capacitance violations
+
+Sign-off ran from a copy of the configuration that names this work folder's final database, without ``--record``, so that ``runs/signoff.csv`` keeps runs a25 and b12:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 420 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mau-A2: run once with --record, and commit it
+   SIGNOFF FAIL mau-A2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check of the layout passed (setup +7.5 ps at SS and +161.0 ps at TT, hold +9.6 ps at FF, +17.8 ps at TT and +25.7 ps at SS, clock slew 51.7 ps, drop 2.86% at 167.5 mW), and the only failure is the record check of the copied configuration's name. Revision A is therefore not signed off by this run either; the release run will sign off both revisions from one clean ``make signoff``.
+
 Detailed routing and the placement density
 ------------------------------------------
 
@@ -160,7 +181,7 @@ The lower density spread the violations along the length and cut them by 10% aft
 Open after this run
 -------------------
 
-* Revision A is not signed off in this run (slew, above). The ECO step of commit 4233536 was tried on a copy of the routed database only, and has not run in a whole flow.
+* Revision A is not signed off in this run (slew, above). With the ECO step of commit 4233536, run a26 passed every check of the layout from run a25's routed database, but its sign-off ran under a copied configuration and is not a SIGNOFF PASS, and the step has not run in a flow from the start.
 * Revision A's ECO still starts with four pins over the slew limit, since the global route stage's repair does not see the nets that it creates; the ECO's new step repairs them.
 * The trial placement at density 0.45 was carried through two detailed-routing iterations only.
 * The Liberty views of runs a25 and b12 are compared in the integration notes, section Timing model.

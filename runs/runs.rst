@@ -42,6 +42,7 @@ a24    63bbedb     f9a295d  sign-off  +7.6         0.0         +9.9       0     
 b11    63bbedb     f9a295d  sign-off  +13.7        0.0         +8.4       0         0 (iter. 9)   13,703
 a25    bffa4d3     f9a295d  sign-off  +10.2        0.0         +9.7       0         0 (iter. 8)   13,924
 b12    bffa4d3     f9a295d  sign-off  +20.8        0.0         +10.2      0         0 (iter. 8)   13,975
+a26    4233536     f9a295d  sign-off  +7.5         0.0         +9.6       0         0 (iter. 8)   13,924
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
@@ -74,4 +75,4 @@ Records
 * a22, b10 and a23: a clean ``make signoff`` whose clone was fast-forwarded before the ECO stage to the ECO's new session order (revision B signed off; revision A failed on five nets whose wires the flavour-swap session removed), and run a23, the ECO's last sessions split in two and run again on run a22's routed database (revision A signed off), ``a22_b10_a23_eco_order.rst``
 * a24 and b11: the clean ``make signoff`` of release 1.1 (commit 63bbedb) on a replacement build machine, both revisions signed off, ``a24_b11_clean_release.rst``
 * b2: revision B's floorplan of the frozen netlist, for its utilization (46.1%, 26.5% outside the macros) and the pin comparison with run a8 (every north, south, west and east pin unchanged). It has no record of its own.
-* a25 and b12: spare groups, one list of cells not to use, slew repaired before the ECO, a run stopped in detailed routing and resumed, and a trial placement at a lower density; revision B signed off, revision A failed on the slew of one net, ``a25_b12_spares_and_cell_list.rst``
+* a25 and b12: spare groups, one list of cells not to use, slew repaired before the ECO, a run stopped in detailed routing and resumed, and a trial placement at a lower density; revision B signed off, revision A failed on the slew of one net; a26: revision A's ECO, finish and sign-off again from run a25's routed database with the ECO's step for far load groups, every layout check passed, same record

@@ -36,11 +36,11 @@ SRAM timing and power rest on the kit's typical-only views, so every figure that
 
 ## Since release 1.1
 
-The flow now adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run. Runs a25 and b12 (commit bffa4d3, record `runs/a25_b12_spares_and_cell_list.rst`) were one `make signoff` in the working checkout, stopped on purpose in detailed routing and resumed. Revision B gave SIGNOFF PASS (setup +20.8 ps, hold +10.2 ps, lock and frozen checks included), and revision A failed on slew alone: four pins of one net, 335.0 ps at SS against 320 ps. Commit 4233536 adds an ECO step for such nets, which cleared them on a copy of run a25's routed database. The hand-off timing models are now a late and an early library for each corner and for modes `func` and `shift`, moved onto flat timing by `scripts/views_model.tcl`, and `make views-compare` fails on any port group optimistic by more than 1 ps; on runs a25 and b12 it passed with no group optimistic, where models written as in release 1.1 failed it by up to 66.3 ps on a functional group (Strawberry-MAU integration notes, section Timing model). Release 1.1's figures above stand until release 1.2 is run.
+The flow now adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run. Runs a25 and b12 (commit bffa4d3, record `runs/a25_b12_spares_and_cell_list.rst`) were one `make signoff` in the working checkout, stopped on purpose in detailed routing and resumed. Revision B gave SIGNOFF PASS (setup +20.8 ps, hold +10.2 ps, lock and frozen checks included), and revision A failed on slew alone: four pins of one net, 335.0 ps at SS against 320 ps. Commit 4233536 adds an ECO step for such nets. Run a26 made revision A's ECO, finish and sign-off again from run a25's routed database with it: every check of the layout passed (setup +7.5 ps, hold +9.6 ps), under a copied configuration whose record check has no row, so that is not yet a SIGNOFF PASS. The hand-off timing models are now a late and an early library for each corner and for modes `func` and `shift`, moved onto flat timing by `scripts/views_model.tcl`, and `make views-compare` fails on any port group optimistic by more than 1 ps; on runs a25 and b12 it passed with no group optimistic, where models written as in release 1.1 failed it by up to 66.3 ps on a functional group (Strawberry-MAU integration notes, section Timing model). Release 1.1's figures above stand until release 1.2 is run.
 
 ## Open items and known weaknesses
 
-* Release 1.2 has not been run. Revision A is not signed off with the new flow (run a25, slew), and the ECO step of commit 4233536 has run on a copy of the routed database only, not in a whole flow.
+* Release 1.2 has not been run. Revision A is not signed off with the new flow: run a25 failed on slew, and run a26, which passed every layout check with the ECO step of commit 4233536, started from run a25's routed database and ran sign-off under a copied configuration.
 * Revision A's ECO still starts with four pins over the slew limit (run a25, 325.9 ps at worst, where run a24 had 85 pins up to 480 ps): the global route stage buffers a long net once and does not time the nets that it creates again. Revision B's starts with none.
 * The spare groups take 1.5% of the placed cells, above the usual 1%, because the pin channels and the rows along the macros need groups of their own to keep every site within 20 um.
 * Detailed routing starts from about 62,000 violations in revision A and 58,000 in revision B, most of them pin access in the crowded middle of the band. A trial placement at a target density of 0.45 cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire, and was not carried to sign-off.
