@@ -226,11 +226,44 @@ The model is made in two steps, because OpenSTA's ``write_timing_model`` cannot 
 #. ``scripts/views_liberty.tcl`` reads the database with only the corner's libraries and the extracted parasitics, under the block's constraints without ``set_driving_cell`` (the tool would count an input's driving cell into every arc from that input, the clock port's included). It times the block flat, with the derates, and keeps the worst slack at every port bit for each transition at the port, each check and each clock edge: from an input to the clock edge that captures it, and to an output from the clock edge that launches it. Then it writes the model with ``write_timing_model``.
 #. ``scripts/views_model.tcl`` times the written model in place of the block under the same constraints and takes the same slacks. It raises each check and each late clock-to-output table by the model's excess slack over flat timing, and lowers each early clock-to-output table by it, so that the model gives flat timing's slack at every port bit. The tables keep their shape over the output load. A table whose check only the model makes is kept as written, which is pessimistic. The generator stops if flat timing has a path that no table of the written model holds, if neither timing reaches a table, or if the written model has an arc of a kind that it does not move.
 
-In mode ``shift`` the model's constraints hold ``scan_en`` at 1 on the scan flops' ``SE`` pins rather than on the port, and time no path from the port. OpenSTA carries no clock through the kit's clock gates while their ``SE`` pin is held at 1, so under the block's constraints as they stand no register behind a clock gate is timed in mode ``shift``, ``scan_out`` and the counter lanes included. The clock gates' ``SE`` pins are left free, which passes the clock as the gates do in scan shift.
+In mode ``shift`` the model's constraints hold ``scan_en`` at 1 on the scan flops' ``SE`` pins rather than on the port, and time no path from the port. OpenSTA carries no clock through the kit's clock gates while their ``SE`` pin is held at 1, so under the block's constraints as they stand no register behind a clock gate is timed in mode ``shift``, ``scan_out`` and the counter lanes included. The clock gates' ``SE`` pins are left free, which passes the clock as the gates do in scan shift. The constraints of mode ``shift`` among the views (``mau_A_shift.sdc``) are the block's own and hold ``scan_en`` at the port.
 
 ``make views-compare`` holds every model to flat timing. For each revision, corner and mode it times the database flat and the model in place of the block, each under the constraints that the model was written from and on the same parasitics, and gives the worst slack from and to each port group, with the model's optimism and pessimism. Port delays count from the clock port in both, since the model has no register to refer them to, so those slacks are not sign-off's. The target fails when a group is optimistic by more than 1 ps, when a functional group is pessimistic by more than 10 ps, and when flat timing times no path of a group, other than the resets' hold, which the constraints leave out. The port groups are those of the header links, the register port and the counter lanes (functional), ``scan_en`` with ``scan_in`` and ``scan_out`` (scan), and each reset.
 
-On the final databases of runs a25 and b12, ``make views-compare`` passed for both revisions, all three corners and both modes: at the worst port of every group, the model's slack equalled flat timing's, so no group was optimistic and none pessimistic. Models written as in release 1.1, by ``write_timing_model`` alone and in mode ``func`` only, failed the same target on run a25's database with 60 group checks beyond their limits over the three corners, the largest being 66.3 ps of optimism on the hold of the counter lanes, 54.8 ps on the setup of ``scan_out`` and 633.0 ps on ``rst_n``, all at SS.
+On the final databases of runs a25 and b12, the generator moved the arcs by the amounts below, over both revisions and both modes. Each amount is the written model's optimism at one port bit, read as a top level reads the model. The late clock-to-output delays move by the derates that the model's cell no longer takes from the constraints, and the early ones by the difference between the late and the early arrival as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 18 16
+
+   * - corner
+     - input setup (ps)
+     - input hold (ps)
+     - late clock to output (ps)
+     - early clock to output (ps)
+     - resets (ps)
+   * - SS
+     - +19.7 to +48.5
+     - +20.3 to +49.8
+     - +27.4 to +54.0
+     - -133.2 to -47.3
+     - +272.7 to +641.9
+   * - TT
+     - +15.6 to +38.3
+     - +15.9 to +39.2
+     - +20.8 to +42.6
+     - -90.8 to -34.7
+     - +214.0 to +505.4
+   * - FF
+     - +13.2 to +32.5
+     - +13.4 to +33.2
+     - +16.8 to +35.9
+     - -68.6 to -27.7
+     - +181.1 to +424.8
+
+``make views-compare`` on the moved models of the same databases, both revisions at SS, TT and FF in modes ``func`` and ``shift``, found no port group optimistic and none pessimistic. The largest difference between a group's worst slack in the model and in flat timing was 0.0 ps at the table's resolution of 0.1 ps, setup and hold, in the functional, scan and reset groups alike, so the scan and reset groups carry no pessimism either.
+
+Views written as in release 1.1 fail the same comparison on run a25's database. With the model as the tool writes it read as both the late and the early library, every one of the 60 group checks at SS, TT and FF in mode ``func`` fails. At SS the functional groups read 24.1 to 48.7 ps optimistic on setup and 20.3 to 66.3 ps on hold, ``scan_out`` 54.8 ps on setup, ``rst_n`` 633.0 ps and ``rp_rst_n`` 415.2 ps. Part of the outputs' setup figure comes from reading the tool's delays without the derates of the constraints, as a top level now reads the model.
 
 Figures of the final layouts
 ----------------------------
