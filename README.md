@@ -44,6 +44,7 @@ The flow now adds spare cell groups after global placement for metal-only change
 * Revision A's ECO still starts with four pins over the slew limit (run a25, 325.9 ps at worst, where run a24 had 85 pins up to 480 ps): the global route stage buffers a long net once and does not time the nets that it creates again. Revision B's starts with none.
 * The spare groups take 1.5% of the placed cells, above the usual 1%, because the pin channels and the rows along the macros need groups of their own to keep every site within 20 um.
 * Detailed routing starts from about 62,000 violations in revision A and 58,000 in revision B, most of them pin access in the crowded middle of the band. A trial placement at a target density of 0.45 cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire, and was not carried to sign-off.
+* The shipped SDC of mode `shift` holds `scan_en` at 1 on the port. OpenSTA passes no clock through the kit's clock gates while their SE pin is held at 1, so a top level that times mode `shift` with OpenSTA and that SDC leaves every gated register untimed. The shift models are written with `scan_en` held on the scan flops' SE pins instead (integration notes, section Timing model); sign-off times mode `shift` itself.
 * Release 1.1's ECO placed HB4xp67 delay cells (93 in revision A and 50 in revision B, runs a24 and b11), which the flow now bars there too.
 * Release 1.1's Liberty views are optimistic against flat timing by up to 49.7 ps on input setup, 47.0 ps on input hold and 29.4 ps on output hold (runs a24 and b11), which its integration notes give as margins.
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset, the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset.
