@@ -67,8 +67,9 @@ module mau_counter_lane
   // lane_select_stable
   // The container select gets two cycles of setup to the byte count, which is safe only
   // if the select did not change at the edge before a load. Checks start once a logic
-  // reset has acted, and their number is printed at the end, so that a run without
-  // loads shows. Synthesis reads none of this, so that the netlist keeps its names.
+  // reset has acted, stop in scan shift and start again at the next logic reset, and
+  // their number is printed at the end, so that a run without loads shows. Synthesis
+  // reads none of this, so that the netlist keeps its names.
 `ifndef SYNTHESIS
   bit          reset_done;
   int unsigned loads_checked;
@@ -79,10 +80,12 @@ module mau_counter_lane
   end
 
   always @(posedge clk) begin
-    if (reset_done && load)
+    if (reset_done && !scan_en && load)
       assert (container == $past(container)) loads_checked <= loads_checked + 1;
       else $error("lane_select_stable: container select changed at the edge before a byte-count load");
-    if (logic_reset)
+    if (scan_en)
+      reset_done <= 1'b0;
+    else if (logic_reset)
       reset_done <= 1'b1;
   end
 

@@ -81,8 +81,9 @@ module mau_input_buffer (
 
   // upstream keeps the ready protocol
   // The check waits for a logic reset to have acted, because from a random start the
-  // count holds any value until then. Synthesis reads neither the check nor its flag,
-  // so that the netlist keeps its names.
+  // count holds any value until then, and scan shift leaves it so again until the next
+  // logic reset. Synthesis reads neither the check nor its flag, so that the netlist
+  // keeps its names.
 `ifndef SYNTHESIS
   bit reset_done;
 
@@ -90,9 +91,11 @@ module mau_input_buffer (
     reset_done = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_done && !logic_reset)
+    if (reset_done && !scan_en && !logic_reset)
       assert (!(hv_in_valid & (count == 2'd3) & ~take));
-    if (logic_reset)
+    if (scan_en)
+      reset_done <= 1'b0;
+    else if (logic_reset)
       reset_done <= 1'b1;
   end
 `endif

@@ -55,13 +55,19 @@ module mau_scoreboard (
   );
 
   always_ff @(posedge slot_clk) begin
-    if (logic_reset) begin
+    if (logic_reset)
       bubble_slot <= 3'b000;
-      drain_slot <= 3'b000;
-    end else begin
+    else
       bubble_slot <= {bubble_claim, bubble_slot[2:1]};
+  end
+
+  // Drain claims move with the slots, and the apply frees all of them in its own cycle,
+  // also in a stall, so that the register is clocked in every cycle.
+  always_ff @(posedge clk) begin
+    if (logic_reset | config_apply)
+      drain_slot <= 3'b000;
+    else if (advance)
       drain_slot <= {config_pending, drain_slot[2:1]};
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -97,8 +103,9 @@ module mau_scoreboard (
 
   // a claimed bubble slot never meets a return
   // The check waits for a logic reset to have acted, because from a random start the
-  // slots hold any value until then. Synthesis reads neither the check nor its flag,
-  // so that the netlist keeps its names.
+  // slots hold any value until then, and scan shift leaves them so again until the next
+  // logic reset. Synthesis reads neither the check nor its flag, so that the netlist
+  // keeps its names.
 `ifndef SYNTHESIS
   bit reset_done;
 
@@ -106,9 +113,11 @@ module mau_scoreboard (
     reset_done = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_done && !logic_reset)
+    if (reset_done && !scan_en && !logic_reset)
       assert (!(bubble_slot[0] & return_valid));
-    if (logic_reset)
+    if (scan_en)
+      reset_done <= 1'b0;
+    else if (logic_reset)
       reset_done <= 1'b1;
   end
 `endif
