@@ -3,7 +3,7 @@ Strawberry-MAU interface specification
 
 Strawberry-MAU is one match-action stage of a switch pipeline. It takes a 512-bit header vector from the previous stage on its south edge, looks it up in up to four logical tables, rewrites its containers and hands it to the next stage on its north edge. A register port on the west edge configures the stage and reads and writes its tables. Two counter lanes on the east edge report table results to the stateful column. The lookup and the rewrite are defined in the Strawberry-MAU specification, section Function. This document gives what is seen at the ports and registers.
 
-All signals are active high except the two resets. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan shift. ``rp_clk`` runs at 100 MHz and is asynchronous to ``clk``.
+All signals are active high except the two resets. ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in scan shift. ``rp_clk`` runs at 100 MHz and is asynchronous to ``clk``. ``rp_clk`` may stop while ``rp_req`` and ``rp_ack`` are low and ``rp_rst_n`` is high.
 
 Ports
 -----
@@ -203,7 +203,7 @@ Latency
 
 Latency is counted from the cycle in which a vector is offered on ``hv_in`` to the first cycle in which it is offered on ``hv_out``. A vector that takes one pass goes through the input buffer and eight pass stages and is offered in cycle 9. A vector that takes a second pass re-enters the pipeline from a return register in cycle 9, is never offered north after its first pass, and is offered in cycle 17.
 
-Returns, register bubbles and drains claim their slots in advance, so an accepted vector waits in the input buffer only behind a stall. While ``hv_out_ready`` stays high, every vector therefore leaves exactly 9 cycles after it was offered, or 17 when it takes two passes. The specification's limits are 10 and 17 cycles.
+Returns, register bubbles and drains claim their slots in advance, so an accepted vector waits in the input buffer only behind a stall. While ``hv_out_ready`` stays high, every vector therefore leaves exactly 9 cycles after it was offered, or 17 when it takes two passes. Exactly 9 and 17 hold while no vector that a stall delayed is still in the block. Until then later vectors wait behind those, for as long as the upstream uses every promise. The specification's limits are 10 and 17 cycles.
 
 Slots and throughput
 ~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +342,7 @@ Addresses are 32-bit word addresses. Unlisted addresses read as 0 and ignore wri
      - kept
      - instruction word ``r`` (0 to 63), bits ``32w+31`` to ``32w``
 
-The registers from 0x0010 to 0x0057 are the configuration, and the meaning of their fields is given in the Strawberry-MAU specification, section Function. A write to one of them is done by a configuration drain. Other writes below 0x1000 are ignored without a drain, and accesses at or above 0x1000 outside the three memory windows read 0 and ignore writes without a bubble. The memories have no reset. A core reset keeps their contents, and they are undefined until written after power-up.
+The registers from 0x0010 to 0x0057 are the configuration, and the meaning of their fields is given in the Strawberry-MAU specification, section Function. A write to any address from 0x0010 to 0x0057, listed or not, is done by a configuration drain, and an unlisted one changes nothing. Other writes below 0x1000 are ignored without a drain, and accesses at or above 0x1000 outside the three memory windows read 0 and ignore writes without a bubble. The memories have no reset. A core reset keeps their contents, and they are undefined until written after power-up.
 
 The seeds reset to nonzero values, one for each bank, as in the following table.
 
@@ -407,7 +407,7 @@ reset        minimum length       reason
 Core reset
 ~~~~~~~~~~
 
-The ``rst_n`` synchronizer has four stages, so the logic reset takes effect four ``clk`` edges after ``rst_n`` falls, or five when the first edge misses the change, and ends the same way after ``rst_n`` rises. ``hv_in_ready`` falls two cycles before the logic reset begins. A vector promised before that arrives and is captured before the logic reset, and no vector arrives while the logic is in reset.
+The ``rst_n`` synchronizer has four stages, so the logic reset takes effect four ``clk`` edges after ``rst_n`` falls, or five when the first edge misses the change, and ends the same way after ``rst_n`` rises. ``hv_in_ready``, ``hv_out_valid``, ``cnt0_valid`` and ``cnt1_valid`` are low from the cycle before the first cycle of the logic reset, and a counter report due in that cycle is discarded with its vector. A vector promised before that arrives and is captured before the logic reset, and no vector arrives while the logic is in reset.
 
 The logic reset clears the input buffer, every pass stage, the return register, the output buffer, the scoreboard and the counter lanes, and sets every configuration register to its reset value. Vectors accepted and not yet transferred north are discarded, and so are their pending counter reports. While the logic reset lasts, ``hv_in_ready``, ``hv_out_valid``, ``cnt0_valid`` and ``cnt1_valid`` are low and no register request is acknowledged. The memories keep their contents.
 
@@ -418,7 +418,7 @@ After the reset, ``hv_in_ready`` rises and the first vector may be offered in th
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rp_rst_n`` clears ``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer in ``rp_clk``, and, through a second synchronizer into ``clk``, the ``clk`` side of the handshake: the acknowledge, the staging register and the read register. The pipeline, the configuration, the memories and the header traffic are not affected.
+``rp_rst_n`` clears ``rp_ack``, ``rp_rdata`` and the acknowledge synchronizer in ``rp_clk``, and, through a second synchronizer into ``clk``, the ``clk`` side of the handshake: the acknowledge, the staging register and the read register. The pipeline, the configuration, the memories and the header traffic are not affected. The master keeps ``rp_req`` low while ``rp_rst_n`` is asserted.
 
 A request that the ``clk`` side has not yet taken is dropped. An access whose request has been taken, whether waiting for its slot, in a register bubble or in a configuration drain, completes with the address and data that it was given but without an acknowledge, so the master cannot tell whether it was performed. The staging register is cleared at once, since a taken access keeps its own copy of the word. No new request is taken until the access completes, so no stale acknowledge or read data answers a later request. Because ``rp_req`` is a level held until the acknowledge, a request raised in the first cycle after the reset ends is taken once the ``clk`` side leaves reset.
 

@@ -81,7 +81,7 @@ Every model ends with "No error found" in its final form. The counterexamples be
 Decisions
 ---------
 
-The specification leaves these points open. The models hold them in the form below, and the RTL follows them.
+The specification leaves these points open. The RTL follows them in the form below, and so do the models, except that ``pipeline.m`` applies a configuration write as soon as the pass stages are empty and XB takes nothing, without waiting for the drain's first claimed slot. It holds no data values, so the configuration that a vector sees is not among its checks.
 
 Claim timing and ready
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -91,7 +91,7 @@ The ready value registered at the end of cycle ``n`` is high in cycle ``n+1``, a
 .. code-block:: systemverilog
 
    // claims, decided in cycle n
-   return_claim = rs_valid & !rs_bubble & (rs_pass == 1) & rs_chain;
+   return_claim = rs_valid & !rs_bubble & (rs_pass == 0) & rs_chain;
    place_bubble = sram_pending & (claim[4] == FREE) & !return_claim;
    place_drain  = config_pending & !apply & (claim[4] == FREE) & !return_claim;
    claim4_next  = place_bubble ? BUBBLE : place_drain ? DRAIN : claim[4];
@@ -107,8 +107,8 @@ The ready value registered at the end of cycle ``n`` is high in cycle ``n+1``, a
                     & !core_early & !logic_reset;
 
    // configuration drain end
-   apply = config_pending & stages_xb_to_op_empty & !return_valid
-           & !take_return & !take_bubble & !take_input;
+   apply = config_pending & (claim[1] == DRAIN) & stages_xb_to_op_empty
+           & !return_valid;
 
 ``advance`` is the inverse of the stall. A placed bubble claim turns the access from pending into claimed, and it becomes in flight when XB takes the bubble. On ``apply`` the write is done, every ``DRAIN`` entry of the claim table is freed and input reopens at the next ready decision. Vectors promised before a drain claim and still in the input buffer wait there until the write is applied, and then see the new configuration.
 

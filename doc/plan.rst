@@ -268,7 +268,7 @@ Half 0 of a 64-bit word is bits 31 to 0 and half 1 is bits 63 to 32. An SRAM wor
 
 The staging register holds 224 bits. Word ``w`` of an instruction word is staged in bits ``32w+31`` to ``32w``, and half 0 of a bank word in bits 31 to 0. A high-half write takes whatever the staging register holds, whichever address wrote it.
 
-The registers from 0x0010 to 0x0057 are configuration registers. The core reset clears every configuration register except ``SEED_LO`` and ``SEED_HI``, which take the seed reset values given in section Hash, and a write to a configuration register is applied by a configuration drain. Other writes below 0x1000 are ignored without a drain. Accesses at or above 0x1000 outside the three memory windows read 0 and ignore writes without a bubble.
+The registers from 0x0010 to 0x0057 are configuration registers. The core reset clears every configuration register except ``SEED_LO`` and ``SEED_HI``, which take the seed reset values given in section Hash. A write to any address from 0x0010 to 0x0057, listed or not, is done by a configuration drain, and an unlisted one changes nothing. Other writes below 0x1000 are ignored without a drain. Accesses at or above 0x1000 outside the three memory windows read 0 and ignore writes without a bubble.
 
 Resets
 ------
