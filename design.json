@@ -67,8 +67,8 @@
       "+test=tables",
       "+test=chaining",
       "+test=backpressure",
-      "+test=register_traffic",
-      "+test=core_reset",
+      "+test=register_traffic+drain_stall",
+      "+test=core_reset+scan_shift",
       "+test=port_reset+port_reset_stall",
       "+test=reset_transfer",
       "+test=reset_start",

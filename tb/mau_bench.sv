@@ -10,6 +10,8 @@ package mau_bench;
   localparam int TEMPLATES = 8;
   localparam int INSTRUCTION_WORDS = 16;
   localparam int ACTION_ROWS = 10;
+  // cycles from the rise of rp_req to a drain's first low hv_in_ready, with margin
+  localparam int DRAIN_SEEN = 12;
 
   localparam int SHAPE_FIRST_PASS = 0;
   localparam int SHAPE_ALL_CHAIN = 1;
@@ -30,6 +32,7 @@ package mau_bench;
     int         ambiguous;
     int         overtaken;
     int         candidates;
+    longint     departed = NEVER;
     bit [511:0] data [3];
     longint     low [3];
     longint     high [3];
@@ -93,6 +96,20 @@ package mau_bench;
     int     lane_seen [2] = '{0, 0};
     int     lane_hits_seen [2] = '{0, 0};
     bit [511:0] queued_vectors [$];
+
+    // cycle log for the drain tests
+    bit     logging = 1'b0;
+    bit     in_ready_log [longint];
+    bit     out_ready_log [longint];
+    vector_record logged [$];
+    longint drain_requests [$];
+    longint hold_from = NEVER;
+    longint hold_to = NEVER;
+    longint release_from = NEVER;
+    longint release_at = NEVER;
+    bit     shifting = 1'b0;
+    int     judged = 0;
+    int     waiting_judged = 0;
 
     // core reset window, in cycles
     longint core_fall = NEVER;
@@ -324,6 +341,8 @@ package mau_bench;
         if (first.report[l])
           push_report(l, record.id, cycle + (model_new.lane_pass(l) == 1 ? 17 : 9), first.index[l], first.bytes[l]);
       accepted_total++;
+      if (logging)
+        logged.push_back(record);
       if (measuring) begin
         // times of the rising edge that takes the vector in
         if (first_accept < 0) begin
@@ -385,6 +404,7 @@ package mau_bench;
         return;
       end
       resolve(record, data);
+      record.departed = cycle;
       delivered_total++;
       latency = int'(cycle - record.accepted);
       expected = record.chained ? 17 : 9;
@@ -444,6 +464,23 @@ package mau_bench;
       bit ready_next;
       in_ready = bus.hv_in_ready === 1'b1;
 
+      // scan shift: every input random, nothing judged
+      if (shifting) begin
+        bit [31:0] bits;
+        bits = random32();
+        bus.scan_in = bits[15:0];
+        bus.hv_in_valid = bits[16];
+        bus.hv_out_ready = bits[17];
+        bus.rp_req = bits[18];
+        bus.rp_write = bits[19];
+        bus.hv_in_data = random_vector();
+        bus.rp_addr = 16'(random32());
+        bus.rp_wdata = random32();
+        previous_in_ready = 1'b0;
+        previous_out_ready = 1'b0;
+        return;
+      end
+
       if (checking) begin
         if ($isunknown({bus.hv_in_ready, bus.hv_out_valid, bus.cnt0_valid, bus.cnt1_valid}))
           error("control output unknown");
@@ -465,13 +502,22 @@ package mau_bench;
           flush_expected();
       end
 
-      ready_next = !ready_low && chance(ready_percent);
+      if (cycle >= release_at || (cycle >= release_from && in_ready)) begin
+        release_from = NEVER;
+        release_at = NEVER;
+        ready_percent = 100;
+      end
+      ready_next = !ready_low && !(cycle >= hold_from && cycle <= hold_to) && chance(ready_percent);
       if (!ready_next) begin
         strict_ok = 1'b0;
         strict_epoch++;
       end
       bus.hv_out_ready = ready_next;
       previous_out_ready = ready_next;
+      if (logging) begin
+        in_ready_log[cycle] = in_ready;
+        out_ready_log[cycle] = ready_next;
+      end
 
       offer = checking && previous_in_ready && offer_percent > 0 && chance(offer_percent);
       if (offer && !previous_in_ready)
@@ -2313,6 +2359,265 @@ package mau_bench;
     endtask
 
 
+    // drain timing
+    function void start_log();
+      logging = 1'b1;
+      in_ready_log.delete();
+      out_ready_log.delete();
+      logged.delete();
+      drain_requests.delete();
+    endfunction
+
+    function int nominal_latency(vector_record record);
+      return record.chained ? 17 : 9;
+    endfunction
+
+    function bit out_ready_held(longint from, longint to);
+      for (longint k = from; k <= to; k++)
+        if (!out_ready_log.exists(k) || !out_ready_log[k])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // The exact latency is judged where it is promised: hv_out_ready was high from the
+    // cycle before the offer to the vector's last cycle in the block, and no earlier vector
+    // that a stall delayed was still in the block nine cycles after the offer. Such a vector
+    // keeps later ones waiting in the input buffer for as long as the upstream uses every
+    // promise.
+    function bit latency_covered(int i);
+      if (logged[i].departed == NEVER)
+        return 1'b0;
+      if (!out_ready_held(logged[i].accepted - 1, logged[i].accepted + nominal_latency(logged[i]) - 1))
+        return 1'b0;
+      for (int j = i - 1; j >= 0; j--)
+        if (logged[j].departed >= logged[i].accepted + 9
+            && logged[j].departed - logged[j].accepted != nominal_latency(logged[j]))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Each loop counts after its checks, because Verilator 5.046 loses an increment made
+    // before a later function call in the same loop body.
+    function void judge_latency(string what);
+      judged = 0;
+      for (int i = 0; i < logged.size(); i++) begin
+        bit covered;
+        covered = latency_covered(i);
+        if (covered && logged[i].departed - logged[i].accepted != nominal_latency(logged[i]))
+          error($sformatf("%s: vector %0d offered in cycle %0d left after %0d cycles, expected %0d", what,
+                          logged[i].id, logged[i].accepted, logged[i].departed - logged[i].accepted,
+                          nominal_latency(logged[i])));
+        if (covered)
+          judged++;
+      end
+      latency_checked += judged;
+      $display("%s: %0d of %0d latencies checked exactly", what, judged, logged.size());
+    endfunction
+
+    // Vectors still in the input buffer when a drain is applied enter XB in the cycles
+    // after the apply, in order. The apply is found from the ports: hv_in_ready is low
+    // from the drain's start and rises two cycles after the apply.
+    function void judge_drains(string what);
+      judged = 0;
+      foreach (drain_requests[d]) begin
+        longint reopen;
+        longint applied;
+        int waiting;
+        reopen = drain_requests[d] + DRAIN_SEEN;
+        if (!in_ready_log.exists(reopen) || in_ready_log[reopen])
+          error($sformatf("bench: hv_in_ready not low %0d cycles after the request of write %0d", DRAIN_SEEN, d));
+        while (in_ready_log.exists(reopen) && !in_ready_log[reopen])
+          reopen++;
+        applied = reopen - 2;
+        waiting = 0;
+        foreach (logged[i])
+          if (logged[i].accepted < reopen && logged[i].departed != NEVER && logged[i].departed > applied + 2) begin
+            longint expected;
+            bit held;
+            expected = applied + waiting + 1 + (logged[i].chained ? 16 : 8);
+            held = out_ready_held(applied - 1, expected - 1);
+            if (verbose)
+              $display("drain %0d applied %0d: vector %0d offered %0d waiting, left %0d expected %0d", d, applied,
+                       logged[i].id, logged[i].accepted, logged[i].departed, expected);
+            if (held && logged[i].departed != expected)
+              error($sformatf("%s: vector %0d waiting at the apply in cycle %0d left in cycle %0d, expected %0d", what,
+                              logged[i].id, applied, logged[i].departed, expected));
+            if (held)
+              judged++;
+            waiting++;
+          end
+        if (verbose)
+          $display("drain %0d requested %0d applied %0d, %0d waiting", d, drain_requests[d], applied, waiting);
+      end
+      waiting_judged += judged;
+      $display("%s: %0d drains, %0d vectors waiting at an apply checked", what, drain_requests.size(), judged);
+    endfunction
+
+    // configuration writes under full-rate traffic with chaining
+    // Each drain meets either random downstream ready until input reopens or a short output
+    // stall near its start, which can leave a vector waiting in the input buffer behind
+    // a return and the drain's claims.
+    task drain_rounds(int shape, int writes, bit short_stalls);
+      configure(shape, 4);
+      for (int l = 0; l < 2; l++)
+        plan_lane[l][0] = 1'b0;
+      apply_plan();
+      start_log();
+      offer_percent = 100;
+      ready_percent = 100;
+      wait_cycles(20);
+      for (int k = 0; k < writes; k++) begin
+        fork
+          write_register(16'h13 + 16'(below(2)) + 8 * 16'(below(4)), random_mask(1));
+          begin
+            while (bus.rp_req !== 1'b1)
+              @(negedge bus.clk);
+            drain_requests.push_back(request_cycle);
+            if (short_stalls || chance(50)) begin
+              hold_from = request_cycle + 4 + below(10);
+              hold_to = hold_from + 1 + below(3);
+            end else begin
+              wait_cycles(below(8));
+              ready_percent = 20 + below(60);
+              release_from = request_cycle + DRAIN_SEEN;
+            end
+          end
+        join
+        wait_cycles(below(12));
+      end
+      offer_percent = 0;
+      drain();
+      logging = 1'b0;
+      hold_from = NEVER;
+      hold_to = NEVER;
+      judge_latency("drains under stalls");
+      judge_drains("drains under stalls");
+    endtask
+
+    // a configuration write applied in a stall cycle
+    // Every vector takes two passes, or one, and the upstream uses every promise. The two
+    // vectors that leave last before the drain are held in the output buffer from cycle n
+    // to n+2, so that the write is applied in the stall of cycle n+2 with the pass stages
+    // empty. Input then reopens in cycle n+4.
+    task drain_in_stall(bit two_pass, int delay, ref int formed);
+      longint last;
+      longint before_last;
+      longint n;
+      drain();
+      write_if_changed(16'h0028, two_pass ? 32'h0000_0003 : 32'h0000_0000);
+      start_log();
+      offer_percent = 100;
+      ready_percent = 100;
+      wait_cycles(delay);
+      n = NEVER;
+      fork
+        write_register(16'h0016, random32());
+        begin
+          while (bus.rp_req !== 1'b1)
+            @(negedge bus.clk);
+          while (cycle < request_cycle + DRAIN_SEEN)
+            @(negedge bus.clk);
+          last = -1;
+          before_last = -1;
+          foreach (logged[i]) begin
+            longint due;
+            due = logged[i].accepted + nominal_latency(logged[i]);
+            if (due > last) begin
+              before_last = last;
+              last = due;
+            end else if (due > before_last) begin
+              before_last = due;
+            end
+          end
+          if (last == before_last + 1 && before_last - 1 > cycle) begin
+            n = before_last - 1;
+            hold_from = n;
+            hold_to = n + 2;
+          end
+        end
+      join
+      wait_cycles(40);
+      offer_percent = 0;
+      drain();
+      logging = 1'b0;
+      hold_from = NEVER;
+      hold_to = NEVER;
+
+      if (n != NEVER) begin
+        formed++;
+        if (verbose)
+          $display("drain in a stall: %0d passes, n = %0d", two_pass ? 2 : 1, n);
+        if (in_ready_log[n + 3] || !in_ready_log[n + 4])
+          error($sformatf("drain in a stall: hv_in_ready %b in cycle n+3 and %b in n+4 (n = %0d), expected 0 and 1",
+                          in_ready_log[n + 3], in_ready_log[n + 4], n));
+        if (!in_ready_log[n + 7])
+          error($sformatf("drain in a stall: hv_in_ready low in cycle n+7 (n = %0d)", n));
+        judge_latency("drain in a stall");
+      end
+    endtask
+
+    task test_drain_stall();
+      int formed [2];
+      init_memories();
+      both_resets(4, 4, 0.3);
+      wait_cycles(12);
+      formed = '{0, 0};
+      for (int k = 0; k < 16; k++)
+        drain_in_stall(k < 8, 4 + 3 * (k % 8), formed[k < 8]);
+      $display("drain in a stall: formed %0d times with two passes and %0d with one", formed[1], formed[0]);
+      if (formed[0] == 0 || formed[1] == 0)
+        error("bench: no drain applied in a stall");
+      drain_rounds(SHAPE_ALL_CHAIN, 20, 1'b0);
+      drain_rounds(SHAPE_MIXED, 20, 1'b0);
+      drain_rounds(SHAPE_FIRST_PASS, 20, 1'b0);
+      drain_rounds(SHAPE_MIXED, 100, 1'b1);
+      if (waiting_judged == 0)
+        error("bench: no vector waited in the input buffer at an apply");
+    endtask
+
+    // scan shift with random inputs, then both resets at their minimum length
+    // The RTL ties scan_out low and has no chains, so shift only opens every clock gate.
+    // Every input is driven at random, so that the registers and memories take random
+    // contents as the chains would give them. Outputs are not judged until the resets
+    // have acted.
+    task scan_shift(int cycles);
+      real functional_period;
+      drain();
+      checking = 1'b0;
+      functional_period = period_ns;
+      period_ns = 10.0;
+      @(negedge bus.clk);
+      bus.scan_en = 1'b1;
+      shifting = 1'b1;
+      repeat (cycles) @(negedge bus.clk);
+      shifting = 1'b0;
+      bus.scan_en = 1'b0;
+      bus.scan_in = '0;
+      bus.hv_in_valid = 1'b0;
+      bus.rp_req = 1'b0;
+      @(negedge bus.clk);
+      period_ns = functional_period;
+      repeat (2) @(negedge bus.clk);
+
+      // memories and registers hold shifted contents
+      model_new = new(model_new.num_alus);
+      model_old = new(model_old.num_alus);
+      initial_reset(1'b1);
+    endtask
+
+    task test_scan_shift();
+      for (int round = 0; round < 3; round++) begin
+        scan_shift(2000 + below(1000));
+        read_register(16'h0000);
+        read_register(16'h0001);
+        read_configuration();
+      end
+      init_memories();
+      configure(SHAPE_MIXED, 4);
+      run_vectors(400, 100, 100);
+      drain();
+    endtask
+
     // the model follows the block's NUM_ALUS, which the bench may not override
     task read_alu_count();
       bit [31:0] data;
@@ -2379,6 +2684,8 @@ package mau_bench;
           "port_reset_stall": test_port_reset_stall();
           "table_fill": test_table_fill();
           "operand_crossbar": test_operand_crossbar();
+          "drain_stall": test_drain_stall();
+          "scan_shift": test_scan_shift();
           default: error($sformatf("unknown test %s", tests[i]));
         endcase
 

@@ -16,6 +16,8 @@ interface mau_bench_if;
   logic [31:0]  rp_wdata;
   logic         rp_ack;
   logic [31:0]  rp_rdata;
+  logic         scan_en;
+  logic [15:0]  scan_in;
   logic         cnt0_valid;
   logic [15:0]  cnt0_index;
   logic [13:0]  cnt0_bytes;

@@ -24,8 +24,8 @@ module mau_tb;
     .rp_wdata     (bus.rp_wdata),
     .rp_ack       (bus.rp_ack),
     .rp_rdata     (bus.rp_rdata),
-    .scan_en      (1'b0),
-    .scan_in      (16'h0000),
+    .scan_en      (bus.scan_en),
+    .scan_in      (bus.scan_in),
     .scan_out     (scan_out),
     .cnt0_valid   (bus.cnt0_valid),
     .cnt0_index   (bus.cnt0_index),
@@ -49,6 +49,8 @@ module mau_tb;
     bus.rp_write = 1'b0;
     bus.rp_addr = '0;
     bus.rp_wdata = '0;
+    bus.scan_en = 1'b0;
+    bus.scan_in = '0;
     bench = new;
     bench.bus = bus;
     bench.setup();
