@@ -1,7 +1,7 @@
 Strawberry-MAU design review
 ============================
 
-The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, and C1 to C20 on the layout and sign-off runs after RTL freeze. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
+The design plan of Strawberry-MAU was checked against the requirements by working concrete cases through it, and a finding was kept only where its failing case could be shown. Findings R1 to R20 were raised on the plan before the RTL, C1 to C20 on the layout and sign-off runs after RTL freeze, and C21 and C22 at the ports of the released design. The table keeps every finding, the fix now in the Strawberry-MAU specification or the flow, and the bench run, model, script or flow run that covers it. Figures marked as estimates rest on pre-layout budgets.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,13 @@ The design plan of Strawberry-MAU was checked against the requirements by workin
      - minor
      - None adopted. A trial placement of revision A at a target density of 0.45 in place of 0.62 spread the violations along the length and cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire and 3,100 more cells; it was not carried to sign-off, so the flow keeps 0.62.
      - Runs a25 and b12, section Detailed routing and the placement density: the violations after the second iteration by position, layer and rule, and the trial's figures at global route and after two iterations.
+   * - C21
+     - After both resets, with every vector on two passes and ``hv_out_ready`` low for three cycles so that a configuration write was applied in a stall, the vectors offered after ``hv_in_ready`` rose again left after 18 cycles, and ``hv_in_ready`` was low four cycles after the stall by the credit bound. Without a stall, vectors in the input buffer at the apply were held three cycles.
+     - serious
+     - A configuration apply clears every drain claim in its own cycle, also in a stall. The claims are registered on the free-running clock and shift only in advancing cycles.
+     - Bench run ``test=register_traffic+drain_stall``: a drain applied in a stall and drains under random backpressure and chaining, with the exact latency of each vector that the rule covers and the entry of vectors waiting at an apply.
+   * - C22
+     - Scan shift with random inputs stopped the simulation on a design check (``lane_select_stable`` in a counter lane, and the input buffer's check) within a few thousand cycles, since the checks were armed once by a logic reset and then judged shifted register contents.
+     - minor
+     - Each check of the design rests while ``scan_en`` is high and starts again at the next logic reset. The checks are not synthesized.
+     - Bench run ``test=core_reset+scan_shift``: scan shift at 100 MHz with every input random, both resets at their minimum length, three times, and then checked traffic.
