@@ -33,6 +33,11 @@ package mau_bench;
     int         overtaken;
     int         candidates;
     longint     departed = NEVER;
+    int         write_number;
+    bit         split;
+    bit [511:0] old_data;
+    bit [511:0] new_data;
+    bit [511:0] seen;
     bit [511:0] data [3];
     longint     low [3];
     longint     high [3];
@@ -103,6 +108,9 @@ package mau_bench;
     bit     out_ready_log [longint];
     vector_record logged [$];
     longint drain_requests [$];
+    int     drain_writes [$];
+    int     config_writes = 0;
+    bit     offer_plan [longint];
     longint hold_from = NEVER;
     longint hold_to = NEVER;
     longint release_from = NEVER;
@@ -110,6 +118,8 @@ package mau_bench;
     bit     shifting = 1'b0;
     int     judged = 0;
     int     waiting_judged = 0;
+    int     boundary_judged = 0;
+    int     promised_judged = 0;
 
     // core reset window, in cycles
     longint core_fall = NEVER;
@@ -315,9 +325,17 @@ package mau_bench;
         record.ambiguous = 0;
         add_candidate(record, model_new.run_vector(data), -NEVER, NEVER, first);
       end else if (!pending_memory) begin
+        vector_result_t old_result;
+        vector_result_t new_result;
+        old_result = model_old.run_vector(data);
+        new_result = model_new.run_vector(data);
         record.ambiguous = 1;
-        add_candidate(record, model_old.run_vector(data), slot1, NEVER, first);
-        add_candidate(record, model_new.run_vector(data), -NEVER, slot1, first);
+        record.write_number = config_writes;
+        record.split = old_result.data != new_result.data;
+        record.old_data = old_result.data;
+        record.new_data = new_result.data;
+        add_candidate(record, old_result, slot1, NEVER, first);
+        add_candidate(record, new_result, -NEVER, slot1, first);
       end else begin
         record.ambiguous = 1;
         add_candidate(record, model_old.run_vector(data), slot2, NEVER, first);
@@ -405,6 +423,7 @@ package mau_bench;
       end
       resolve(record, data);
       record.departed = cycle;
+      record.seen = data;
       delivered_total++;
       latency = int'(cycle - record.accepted);
       expected = record.chained ? 17 : 9;
@@ -519,7 +538,8 @@ package mau_bench;
         out_ready_log[cycle] = ready_next;
       end
 
-      offer = checking && previous_in_ready && offer_percent > 0 && chance(offer_percent);
+      offer = checking && previous_in_ready
+              && (offer_plan.exists(cycle) || (offer_percent > 0 && chance(offer_percent)));
       if (offer && !previous_in_ready)
         error("bench offered a vector without a promise");
       bus.hv_in_valid = offer;
@@ -666,6 +686,8 @@ package mau_bench;
       model_new.write(address, data);
       pending_active = 1'b1;
       pending_memory = address >= 16'h1000;
+      if (!pending_memory)
+        config_writes++;
       pending_low = cycle;
       pending_high = NEVER;
       port_access(1'b1, address, data, unused, done);
@@ -2366,6 +2388,7 @@ package mau_bench;
       out_ready_log.delete();
       logged.delete();
       drain_requests.delete();
+      drain_writes.delete();
     endfunction
 
     function int nominal_latency(vector_record record);
@@ -2453,6 +2476,134 @@ package mau_bench;
       $display("%s: %0d drains, %0d vectors waiting at an apply checked", what, drain_requests.size(), judged);
     endfunction
 
+    // configuration seen at a drain
+    function void judge_seen(string what, int i, bit old, string rule);
+      bit [511:0] expected;
+      expected = old ? logged[i].old_data : logged[i].new_data;
+      if (logged[i].seen != expected)
+        error($sformatf("%s: vector %0d offered in cycle %0d did not leave with the %s configuration (%s)", what,
+                        logged[i].id, logged[i].accepted, old ? "old" : "new", rule));
+    endfunction
+
+    function longint reopen_cycle(int d);
+      longint reopen;
+      reopen = drain_requests[d] + DRAIN_SEEN;
+      while (in_ready_log.exists(reopen) && !in_ready_log[reopen])
+        reopen++;
+      return reopen;
+    endfunction
+
+    // Vectors promised before a drain's fall of hv_in_ready take the three slots before its
+    // first claim, because claims and slots move only on advancing edges. The drain's first
+    // cycle c is the cycle before that fall, provided no vector near it chains and the input
+    // buffer's bound allowed ready in c. The bench bounds the buffer from the offers and from
+    // the cycles that certainly advanced, those after a cycle with hv_out_ready high.
+    function int promised_slots(int d, longint from, ref longint first);
+      longint fall;
+      int taken;
+      int next;
+      int count;
+      bit offered_now;
+      bit offered_before;
+      fall = drain_requests[d] + DRAIN_SEEN;
+      if (!in_ready_log.exists(fall) || in_ready_log[fall])
+        return -1;
+      while (in_ready_log.exists(fall - 1) && !in_ready_log[fall - 1])
+        fall--;
+      if (fall <= drain_requests[d] || !in_ready_log.exists(fall - 1))
+        return -1;
+      first = fall - 1;
+      if (first - 24 > from)
+        from = first - 24;
+
+      // every vector offered before the window has certainly left its slots
+      next = 0;
+      while (next < logged.size() && logged[next].accepted < from) begin
+        if (logged[next].departed == NEVER || logged[next].departed - 8 >= from)
+          return -1;
+        next++;
+      end
+      taken = next;
+      foreach (logged[i])
+        if (logged[i].accepted >= from && logged[i].accepted <= first + 1 && logged[i].chained)
+          return -1;
+
+      for (longint k = from; k < first; k++)
+        if (out_ready_log.exists(k - 1) && out_ready_log[k - 1] && taken < logged.size()
+            && logged[taken].accepted <= k - 1)
+          taken++;
+
+      // the input buffer's bound in c
+      count = 0;
+      offered_now = 1'b0;
+      offered_before = 1'b0;
+      foreach (logged[i]) begin
+        if (logged[i].accepted < first)
+          count++;
+        offered_now |= logged[i].accepted == first;
+        offered_before |= logged[i].accepted == first - 1;
+      end
+      count -= taken;
+      if (out_ready_log.exists(first - 1) && out_ready_log[first - 1] && offered_before)
+        count--;
+      if (count + int'(offered_now) + 1 > 2)
+        return -1;
+      return taken;
+    endfunction
+
+    // The apply is two cycles before hv_in_ready rises if that apply cycle does not stall,
+    // which hv_out_ready high in the cycle before it ensures. A vector offered in cycle a takes
+    // its first slot at the end of cycle a+1 or later, and leaves at least 8 cycles after that
+    // slot, or 16 with two passes. It sees the old configuration if that slot is at or before
+    // the apply, else the new.
+    function void judge_boundaries(string what);
+      int judged_here;
+      int promised_here;
+      judged_here = 0;
+      promised_here = 0;
+      foreach (drain_requests[d]) begin
+        longint reopen;
+        longint applied;
+        longint first;
+        int taken;
+        reopen = reopen_cycle(d);
+        applied = NEVER;
+        if (out_ready_log.exists(reopen - 3) && out_ready_log[reopen - 3] && in_ready_log.exists(reopen))
+          applied = reopen - 2;
+        first = NEVER;
+        taken = promised_slots(d, d == 0 ? -NEVER : reopen_cycle(d - 1), first);
+        if (verbose)
+          $display("drain %0d: first cycle %0d, applied %0d, %0d vectors certainly taken before it", d,
+                   first, applied, taken);
+        foreach (logged[i]) begin
+          longint slot_low;
+          longint slot_high;
+          bit judged_now;
+          bit promised;
+          if (!logged[i].split || logged[i].write_number != drain_writes[d] || logged[i].departed == NEVER)
+            continue;
+          slot_low = logged[i].accepted + 1;
+          slot_high = logged[i].departed - (logged[i].chained ? 16 : 8);
+          promised = taken >= 0 && logged[i].accepted <= first + 1 && i - taken < 3;
+          if (promised)
+            judge_seen(what, i, 1'b1, "promised before the drain's claims");
+          if (applied != NEVER && slot_high <= applied)
+            judge_seen(what, i, 1'b1, $sformatf("slot at or before the apply in cycle %0d", applied));
+          if (applied != NEVER && slot_low > applied)
+            judge_seen(what, i, 1'b0, $sformatf("slot after the apply in cycle %0d", applied));
+          judged_now = promised || (applied != NEVER && (slot_high <= applied || slot_low > applied));
+          if (judged_now)
+            judged_here++;
+          if (promised)
+            promised_here++;
+        end
+      end
+      boundary_judged += judged_here;
+      promised_judged += promised_here;
+      $display("%s: configuration checked for %0d vectors at a drain, %0d of them promised before its claims",
+               what, judged_here, promised_here);
+    endfunction
+
     // configuration writes under full-rate traffic with chaining
     // Each drain meets either random downstream ready until input reopens or a short output
     // stall near its start, which can leave a vector waiting in the input buffer behind
@@ -2473,6 +2624,7 @@ package mau_bench;
             while (bus.rp_req !== 1'b1)
               @(negedge bus.clk);
             drain_requests.push_back(request_cycle);
+            drain_writes.push_back(config_writes);
             if (short_stalls || chance(50)) begin
               hold_from = request_cycle + 4 + below(10);
               hold_to = hold_from + 1 + below(3);
@@ -2492,6 +2644,7 @@ package mau_bench;
       hold_to = NEVER;
       judge_latency("drains under stalls");
       judge_drains("drains under stalls");
+      judge_boundaries("drains under stalls");
     endtask
 
     // a configuration write applied in a stall cycle
@@ -2556,6 +2709,68 @@ package mau_bench;
       end
     endtask
 
+    // vectors offered at a drain's first claims
+    // One-pass traffic meets writes that enable or disable table 0, so that old and new
+    // configurations give different results. The first round finds the cycle in which the
+    // drain starts, counted from an rp_clk falling edge, since both clocks keep their phase.
+    // Later rounds offer either one vector in the drain's second cycle, or two vectors that
+    // fill the output buffer in its first cycle and two more that wait in the input buffer
+    // through the stall that follows. The predicted start moves by up to a cycle either way.
+    task drain_boundary_rounds(int rounds);
+      longint delay;
+      configure(SHAPE_FIRST_PASS, 2);
+      for (int l = 0; l < 2; l++)
+        plan_lane[l][0] = 1'b0;
+      apply_plan();
+      start_log();
+      delay = NEVER;
+      for (int k = 0; k < rounds; k++) begin
+        longint falling;
+        longint first;
+        @(negedge bus.rp_clk);
+        falling = cycle;
+        wait_cycles(1);
+        if (delay != NEVER) begin
+          first = falling + delay + (k / 2) % 3 - 1;
+          if (k % 2 == 0) begin
+            offer_plan[first - 9] = 1'b1;
+            offer_plan[first - 8] = 1'b1;
+            offer_plan[first] = 1'b1;
+            offer_plan[first + 1] = 1'b1;
+            hold_from = first - 1;
+            hold_to = first + 1;
+          end else begin
+            offer_plan[first + 1] = 1'b1;
+          end
+        end
+        fork
+          write_register(16'h0010, model_value(16'h0010) == 0 ? control_word(0, 0, 0, 0) : 32'h0);
+          begin
+            while (bus.rp_req !== 1'b1)
+              @(negedge bus.clk);
+            drain_requests.push_back(request_cycle);
+            drain_writes.push_back(config_writes);
+          end
+        join
+        if (delay == NEVER) begin
+          longint fall;
+          fall = drain_requests[0];
+          while (in_ready_log.exists(fall) && in_ready_log[fall])
+            fall++;
+          delay = fall - 1 - falling;
+          if (verbose)
+            $display("drain boundary: the drain starts %0d cycles after an rp_clk falling edge", delay);
+        end
+        wait_cycles(20);
+      end
+      drain();
+      logging = 1'b0;
+      hold_from = NEVER;
+      hold_to = NEVER;
+      offer_plan.delete();
+      judge_boundaries("drain boundaries");
+    endtask
+
     task test_drain_stall();
       int formed [2];
       init_memories();
@@ -2573,6 +2788,9 @@ package mau_bench;
       drain_rounds(SHAPE_MIXED, 100, 1'b1);
       if (waiting_judged == 0)
         error("bench: no vector waited in the input buffer at an apply");
+      drain_boundary_rounds(24);
+      if (boundary_judged == 0 || promised_judged == 0)
+        error("bench: no configuration judged at a drain boundary");
     endtask
 
     // scan shift with random inputs, then both resets at their minimum length
