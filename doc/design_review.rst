@@ -216,7 +216,7 @@ The design plan of Strawberry-MAU was checked against the requirements by workin
      - After both resets, with every vector on two passes and ``hv_out_ready`` low for three cycles so that a configuration write was applied in a stall, the vectors offered after ``hv_in_ready`` rose again left after 18 cycles, and ``hv_in_ready`` was low four cycles after the stall by the credit bound. Without a stall, vectors in the input buffer at the apply were held three cycles.
      - serious
      - A configuration apply clears every drain claim in its own cycle, also in a stall. The claims are registered on the free-running clock and shift only in advancing cycles.
-     - Bench run ``test=register_traffic+drain_stall``: a drain applied in a stall and drains under random backpressure and chaining, with the exact latency of each vector that the rule covers and the entry of vectors waiting at an apply.
+     - Bench run ``test=register_traffic+drain_stall``: a drain applied in a stall and drains under random backpressure and chaining, with the exact latency of each vector that the rule covers, the entry of vectors waiting at an apply, and the configuration that each vector near a drain's boundary sees, old before the apply's slot and new after it.
    * - C22
      - Scan shift with random inputs stopped the simulation on a design check (``lane_select_stable`` in a counter lane, and the input buffer's check) within a few thousand cycles, since the checks were armed once by a logic reset and then judged shifted register contents.
      - minor
