@@ -201,7 +201,7 @@ The design plan of Strawberry-MAU was checked against the requirements by workin
      - Revision A's routed layout had 85 pins over the slew limit before the ECO (runs a21, a22 and a24), on two nets of placement buffers that reach nine loads 110 um away: 287 ps estimated after placement with the flow's wire values, 480 ps extracted. Revision B had 47 (run b11). No repair before the ECO changed them.
      - minor
      - Slew is repaired to 20% inside the Liberty limits in placement, after the tree and at global route. The ECO buffers each group of loads that is still far from its driver after its own repair_design, since in run a25 the global route stage left one long net at 307.9 ps (estimated) that extracted at 326 ps, and the ECO's long-wire buffer left it at 335 ps.
-     - Revision B's ECO started with no slew violation (run b12). Revision A's started with four pins of one net over the limit (325.9 ps at worst, run a25), and sign-off failed it on slew; the ECO's new step, tried on a copy of run a25's routed database, left no pin over the limit. Open until a whole flow with the step has run.
+     - Revision B's ECO started with no slew violation (run b12). Revision A's started with four pins of one net over the limit (325.9 ps at worst, run a25), and sign-off failed it on slew. With the ECO's new step, runs a27 and b13 passed sign-off's slew check in both revisions.
    * - C19
      - A release run took 7:16:18 on a slower machine of the same kind, beyond a working session, and a stopped ``make signoff`` started again from the beginning.
      - minor

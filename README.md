@@ -2,53 +2,56 @@
 
 Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, 560 x 118.26 um, and revision B, whose east edge lies 5% of that length further west.
 
-![Revision A of release 1.1 after the ECO stage (run a24)](runs/a24_route.png)
+![Revision A after the ECO stage (run a27)](runs/a27_route.png)
 
-Release 1.1 (`doc/release.rst`) is commit 63bbedb, and its figures come from one `make signoff` of a clean clone of that commit, with no hand step and no change to the clone during the run (runs a24 and b11, record `runs/a24_b11_clean_release.rst`). **Both revisions are signed off**: SIGNOFF PASS for `mau-A` and for `mau-B`, and every project script passes (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, and the pin comparison). `signoff/pending` is empty. Since release 1.0 (commit 318ab41, runs a21 and b9, where revision B missed hold by 6.9 ps on one scan input), the ECO stage reads the extraction before the constraints and again after each repair, and applies its flavour swaps by the database alone (commits 3e2ee5c, 6778f06 and 63bbedb; record `runs/a22_b10_a23_eco_order.rst`). A later commit, 70e96c9, changes the order in which `make signoff` starts its steps, so that each revision's sign-off run and checks start when its own flow ends; that order ran whole in runs a25 and b12 (section Since release 1.1). The RTL was frozen at commit c06f844. Three changes since, each with its reason from the crossing report, keep the gathers from collecting the whole vector in one place: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15). Assertions added since change no logic.
+The layout of the current RTL comes from runs a27 (revision A) and b13 (revision B), one `make signoff` of a clone of commit befc018, fast-forwarded during detailed routing to commit 77b8caa, whose changes (the bench and documents) no flow stage reads (record `runs/a27_b13_drain_claims.rst`). **Revision A is signed off**: SIGNOFF PASS for `mau-A`, with sign-off's lock and frozen checks. **Revision B is not**: `mau-B` failed on clock slew alone, six register clock pins of one leaf net at 65.0 ps at TT against 60 ps, and that miss stands in `signoff/pending`. Every project script passes in both revisions (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, cell list, spare groups and the pin comparison). No release holds this layout yet. Release 1.1 (`doc/release.rst`, commit 63bbedb, tag `v1.1`, runs a24 and b11) has both revisions signed off but predates the drain fix below, so in it a configuration write applied in a stall delays the vectors after it by a cycle. The RTL was frozen at commit c06f844. Four changes since, each with its reason, change the netlist: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15), so that the gathers do not collect the whole vector in one place, and commit befc018 frees every configuration drain claim at the apply, also in a stall, so that the vectors after a drain leave exactly 9 or 17 cycles after they were offered (Strawberry-MAU interface specification, section Latency; runs a27 and b13). Assertions added since change no logic, and the same commit holds them off in scan shift until the next logic reset.
 
 ## Targets and results
 
-Figures are from runs a24 (A) and b11 (B) of commit 63bbedb, sign-off after detailed routing and the ECO stage, unless named otherwise.
+Figures are from runs a27 (A) and b13 (B), sign-off after detailed routing and the ECO stage, unless named otherwise.
 
-| target | specification | revision A (a24) | revision B (b11) |
+| target | specification | revision A (a27) | revision B (b13) |
 |---|---|---|---|
-| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +7.6 ps; +166.2 ps at TT | +13.7 ps; +166.5 ps at TT |
-| hold | met at every corner with 10 ps uncertainty | +9.9 ps at FF, +18.4 ps at TT, +25.4 ps at SS | +8.4 ps at FF, +14.5 ps at TT, +16.7 ps at SS |
-| clock slew | 60 ps at TT | 52.3 ps | 43.7 ps |
+| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +20.5 ps; +159.1 ps at TT | +21.4 ps; +165.3 ps at TT |
+| hold | met at every corner with 10 ps uncertainty | +10.0 ps at FF, +15.9 ps at TT, +23.7 ps at SS | +10.1 ps at FF, +17.6 ps at TT, +28.1 ps at SS |
+| clock slew | 60 ps at TT | 45.5 ps | **65.0 ps, not met** (6 pins of one leaf net; `signoff/pending`) |
 | pin slew and capacitance | Liberty limits at every corner | met | met |
-| port-register skew | within 30 ps of the mean arrival at every corner | `clk` 23.7 ps at SS, `rp_clk` 13.5 ps at TT and FF (`make check-skew`) | `clk` 22.4 ps at SS |
+| port-register skew | within 30 ps of the mean arrival at every corner | 28.4 ps (`make check-skew`) | 19.0 ps |
 | register port `rp_clk` | 10 ns, asynchronous | met | met |
-| latency, one and two passes | at most 10 and 17 cycles | 9 and 17 cycles (bench `test=workload`) | the same netlist |
+| latency, one and two passes | at most 10 and 17 cycles | 9 and 17 cycles (bench `test=workload`), and exactly 17 after a drain applied in a stall (`test=register_traffic+drain_stall`) | the same netlist |
 | throughput, no chaining and every vector chaining | 999 and 499 vectors per 1000 cycles or more | 1000 and 500 | the same netlist |
 | die area | 65,500 to 66,800 um2 (B: 0.95 times) | 66,226 um2 | 62,914 um2 |
-| utilization at floorplan | 42% (B: 42 / 0.95) | 41.9% (`make check-utilization`) | 44.2% |
-| cells | about 50,000 (planned size 100,000 in sign-off) | 83,341 after synthesis, 103,682 placed | 102,955 placed |
+| utilization at floorplan | 42% (B: 42 / 0.95) | 42.0% within 0.5 (`make check-utilization`) | 44.2% within 0.5 |
+| cells | about 50,000 (planned size 100,000 in sign-off) | 83,339 after synthesis, 105,698 placed | 105,768 placed |
 | revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged, 62 east pins in order (`make check-pins`) | |
-| SLVT share | at most 32% of cells | 16.0% | 15.4% |
+| SLVT share | at most 32% of cells | 16.0% | 15.1% |
 | scan | full scan, 16 chains, chain 15 on `rp_clk` | 64 bits through all 16 chains of the final netlist, longest 737 flops | the same |
-| static IR drop | 3% per rail | 2.86% at 168.3 mW | 2.88% at 168.8 mW |
-| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.5% of tracks), zero violations at iteration 8; routing, DRC and LVS pass | zero overflow (28.4%), zero violations at iteration 9; pass |
+| static IR drop | 3% per rail | 2.85% at 169.1 mW | 2.87% at 169.7 mW |
+| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.9% of tracks), zero violations at iteration 11; routing, DRC and LVS pass | zero overflow (28.5%), zero violations at iteration 8; pass |
 | coverage | 90% of lines and branches | 100% and 100% | |
 | mutants | 85% and 70% caught | 100% and 85% caught, three control survivors that no output shows | |
 
-SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. The clean `make signoff` of release 1.1 (runs a24 and b11) took 5:20:59 on a replacement of the build machine (15 cores, 48 GB, 32 GB of swap), whose single-threaded stages ran about 1.5 times slower than those of release 1.0's machine: synthesis 4 minutes, then both flows side by side (4.3 and 4.0 hours; detailed routing 92 minutes each, the ECO 52 and 50 minutes), both sign-off runs side by side (42 and 44 minutes) and the scripts (15 minutes). The largest single process peaked at 24.0 GB (revision A's detailed router), and the machine's memory in use at 44.9 GB, with the hand-off views, their comparison and the integration report run beside the sign-off runs outside `make signoff`.
+SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. The `make signoff` of runs a27 and b13 took 5:20:42 on a machine of the build kind (15 cores, 48 GB, 32 GB of swap): synthesis 3 minutes, both flows side by side (4.0 and 3.9 hours; detailed routing 84 and 77 minutes), both sign-off runs side by side (78 and 74 minutes, with `make -j2 views` beside them) and the scripts. The largest single process peaked at 22.1 GB and the machine's memory in use at 42.8 GB.
 
 
 ## Since release 1.1
 
-The flow now adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run. Runs a25 and b12 (commit bffa4d3, record `runs/a25_b12_spares_and_cell_list.rst`) were one `make signoff` in the working checkout, stopped on purpose in detailed routing and resumed. Revision B gave SIGNOFF PASS (setup +20.8 ps, hold +10.2 ps, lock and frozen checks included), and revision A failed on slew alone: four pins of one net, 335.0 ps at SS against 320 ps. Commit 4233536 adds an ECO step for such nets. Run a26 made revision A's ECO, finish and sign-off again from run a25's routed database with it: every check of the layout passed (setup +7.5 ps, hold +9.6 ps), under a copied configuration whose record check has no row, so that is not yet a SIGNOFF PASS. The hand-off timing models are now a late and an early library for each corner and for modes `func` and `shift`, moved onto flat timing by `scripts/views_model.tcl`, and `make views-compare` fails on any port group optimistic by more than 1 ps; on runs a25 and b12 it passed with no group optimistic, where models written as in release 1.1 failed it by up to 66.3 ps on a functional group (Strawberry-MAU integration notes, section Timing model). Release 1.1's figures above stand until release 1.2 is run.
+The flow adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, buffers far groups of loads in the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run (runs a25, b12 and a26, record `runs/a25_b12_spares_and_cell_list.rst`). The hand-off timing models are a late and an early library for each corner and for modes `func` and `shift`, moved onto flat timing by `scripts/views_model.tcl`, and `make views-compare` fails on any port group optimistic by more than 1 ps (Strawberry-MAU integration notes, section Timing model, with the figures of runs a25 and b12). The bench checks configuration drains applied in a stall and under backpressure, the configuration that each vector sees at a drain's boundary, and scan shift with random inputs before functional use.
 
 ## Open items and known weaknesses
 
-* Release 1.2 has not been run. Revision A is not signed off with the new flow: run a25 failed on slew, and run a26, which passed every layout check with the ECO step of commit 4233536, started from run a25's routed database and ran sign-off under a copied configuration.
-* Revision A's ECO still starts with four pins over the slew limit (run a25, 325.9 ps at worst, where run a24 had 85 pins up to 480 ps): the global route stage buffers a long net once and does not time the nets that it creates again. Revision B's starts with none.
+* Revision B is not signed off: in run b13 one leaf BUFx24 of `pipeline.cm_clk` drives 30 flops over 64 um, and its six farthest clock pins, 41 to 44 um from the driver, read 65.0 ps at TT against 60 ps. The tree step moves such pins onto a copy of their driver only beyond 45 um. No fix has run yet; the miss stands in `signoff/pending`.
+* No release holds the drain fix yet, since revision B is not signed off. Release 1.1 keeps the fault: a configuration write applied in a stall cycle delays the vectors after it by one cycle, and vectors waiting in the input buffer at an apply by three.
+* The ECO still finds nets near the slew limit (1 in revision A and 5 in revision B in runs a27 and b13, within its 10% margin), because the global route stage buffers a long net once and does not time the nets that it creates again. The ECO repairs them.
 * The spare groups take 1.5% of the placed cells, above the usual 1%, because the pin channels and the rows along the macros need groups of their own to keep every site within 20 um.
-* Detailed routing starts from about 62,000 violations in revision A and 58,000 in revision B, most of them pin access in the crowded middle of the band. A trial placement at a target density of 0.45 cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire, and was not carried to sign-off.
+* Detailed routing starts from about 61,000 violations in revision A and 62,000 in revision B (runs a27 and b13), most of them pin access in the crowded middle of the band (runs a25 and b12). A trial placement at a target density of 0.45 cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire, and was not carried to sign-off.
 * The shipped SDC of mode `shift` holds `scan_en` at 1 on the port. OpenSTA passes no clock through the kit's clock gates while their SE pin is held at 1, so a top level that times mode `shift` with OpenSTA and that SDC leaves every gated register untimed. The shift models are written with `scan_en` held on the scan flops' SE pins instead (integration notes, section Timing model); sign-off times mode `shift` itself.
 * Release 1.1's ECO placed HB4xp67 delay cells (93 in revision A and 50 in revision B, runs a24 and b11), which the flow now bars there too.
 * Release 1.1's Liberty views are optimistic against flat timing by up to 49.7 ps on input setup, 47.0 ps on input hold and 29.4 ps on output hold (runs a24 and b11), which its integration notes give as margins.
 * Three mutant survivors change nothing that an output shows within the specification: a load of the held request during a register-port reset, the AD stage's clock-gate enable, and the XB valid bit in the first cycle of a core reset.
 * The Murphi pipeline model checks register bubbles and configuration drains in separate runs and leaves both out of its order and latency runs, to stay under five minutes each.
+* The Murphi pipeline model applies a configuration write as soon as the pass stages are empty and XB takes nothing, earlier than the design, which waits for the drain's first claimed slot. The model holds no data values, so this does not change what it checks, but its drain runs do not cover the design's apply cycle.
+* The bench's check that vectors promised before a drain's claims see the old configuration is pinned only in its one-pass drain rounds, and those rounds assume that `rp_clk` runs at exactly a tenth of `clk`; with another ratio they would judge nothing and fail. Its drain and scan-shift tests run inside two existing runs, since sign-off allows twelve.
 * The SRAMs have typical-only timing views and no layout, so every figure that involves them is an estimate, and the GDS holds them as empty cells.
 
 ## Layout of the repository
