@@ -88,4 +88,10 @@ Global placement took 23 minutes in each revision, the tree 30 and 26, global ro
 What was not run
 ----------------
 
-``make views-compare`` was started on the views of this run after they were written, and the integration report was not made again, so the integration notes still give the figures of runs a25 and b12. No fix of revision B's clock slew has run. The detailed routing of this run was not stopped, so the resumed path of ``make signoff`` was not exercised here.
+``make -j2 views-compare`` on the views of this run passed for both revisions at SS, TT and FF in modes ``func`` and ``shift``:
+
+.. code-block:: text
+
+   views-compare: PASS, no group optimistic by more than 1.0 ps and no functional group pessimistic by more than 10.0 ps
+
+The integration report was not made again, so the integration notes still give the figures of runs a25 and b12. No fix of revision B's clock slew has run. The detailed routing of this run was not stopped, so the resumed path of ``make signoff`` was not exercised here.
