@@ -43,7 +43,7 @@ Six register clock pins of one leaf net read up to 65.0 ps at TT, against the 60
            fail slew/func/TT: 65.048 ps (at most 60), pipeline.cm_action_owner[22]$_DFF_P_/CLK; 6 of 11140 pins over
            fail slew/shift/TT: 65.048 ps (at most 60), pipeline.cm_action_owner[22]$_DFF_P_/CLK; 6 of 11140 pins over
 
-The net is ``clknet_leaf_5_pipeline.cm_clk``, driven by a BUFx24 at (375.0, 59.1) um and reaching 30 flops of the CM stage from x = 334.0 to 398.4 um. The worst pins lie 41 to 44 um (Manhattan) from the driver, at the west end of the group, and the tree step moves a register clock pin onto a copy of its leaf driver only beyond 45 um (``clock_tree_split_far 45`` in ``flow/cts_repair.tcl``), so this leaf kept all 30. In run b12 the same stage drove no leaf that far, and its worst clock slew was 41.4 ps. Revision A's tree split 3 groups of far pins and revision B's 7 in this run. The miss stands in ``signoff/pending`` with its figure. No fix has run: the candidates are a lower split distance in the tree step, which needs both flows again from the tree, or a split of that leaf by the ECO on the routed database. A probe that ran the tree step's split at 35 um on both final databases, in a session that wrote nothing back, would move 8 pins of that leaf onto a copy of its driver, with 7 copies in all in revision B and 5 in revision A.
+The net is ``clknet_leaf_5_pipeline.cm_clk``, driven by a BUFx24 at (375.0, 59.1) um and reaching 30 flops of the CM stage from x = 334.0 to 398.4 um. The worst pins lie 41 to 44 um (Manhattan) from the driver, at the west end of the group, and the tree step moves a register clock pin onto a copy of its leaf driver only beyond 45 um (``clock_tree_split_far 45`` in ``flow/cts_repair.tcl``), so this leaf kept all 30. Run b12's worst clock slew was 41.4 ps. In this run the tree step made 7 copies for far pins in revision A and 3 in revision B. The miss stands in ``signoff/pending`` with its figure. No fix has run: the candidates are a lower split distance in the tree step, which needs both flows again from the tree, or a split of that leaf by the ECO on the routed database. A probe that ran the tree step's split at 35 um on both final databases, in a session that wrote nothing back, would move 8 pins of that leaf onto a copy of its driver, with 7 copies in all in revision B and 5 in revision A.
 
 Detailed routing and the ECO
 ----------------------------
