@@ -1,7 +1,8 @@
-# ECO stage on the routed layout, second session: repairs
+# ECO stage on the routed layout, third session: repairs
 # Reads the route stage's filled database and the parasitics that the first session
-# (flow/eco_extract.tcl) extracted from it, repairs slew, capacitance, setup and hold on
-# them, and removes the wires of the nets that the repairs changed. The third session
+# (flow/eco_extract.tcl) extracted from it, divides the clock leaves that the second
+# session (flow/eco_clock.tcl) chose, repairs slew, capacitance, setup and hold on those
+# parasitics, and removes the wires of the nets that these changes touched. The fourth session
 # (flow/eco_route.tcl) routes those nets again.
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
@@ -81,6 +82,77 @@ proc eco_changed_nets {block} {
     }
   }
   return $changed
+}
+
+# clock leaves
+# Each leaf that the TT session (flow/eco_clock.tcl) chose gives the registers that it
+# named to a copy of its driver: the same cell, fed from the driver's input net and placed
+# at the centre of those registers. The copy and its nets are routed again with the rest of
+# the changes, and the repairs below time them from their global routes.
+set stream [open $::env(RESULTS_DIR)/5_4_eco_clock_leaves.txt]
+set clock_leaves [split [string trim [read $stream]] "\n"]
+close $stream
+set clock_split_nets {}
+set clock_copies {}
+foreach leaf $clock_leaves {
+  if {$leaf eq ""} continue
+  lassign $leaf name pins
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: clock leaf $name is not in the database"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: clock leaf $name has no driver"
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  set upper [[$driver_inst findITerm A] getNet]
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      error "eco: clock pin $pin is not on leaf $name"
+    }
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend iterms $iterm
+  }
+  set count [llength $iterms]
+  set copy_name "eco_clock_[expr {[llength $clock_copies] + 1}]"
+  set copy [odb::dbInst_create $block $master $copy_name]
+  $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+    [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  set lower [odb::dbNet_create $block "${copy_name}_net"]
+  $lower setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $lower setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm A] connect $upper
+  [$copy findITerm Y] connect $lower
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $lower
+  }
+  foreach changed [list $net $upper $lower] {
+    dict set clock_split_nets [$changed getName] 1
+  }
+  lappend clock_copies $copy_name
+  puts "eco: $count register clock pins of $name on $copy_name, a copy of [$driver_inst getName]"
+}
+puts "eco: [llength $clock_copies] copies of clock leaf drivers"
+if {[llength $clock_copies] > 0} {
+  estimate_parasitics -global_routing
+  eco_read_spef_except routed [eco_changed_nets $block]
 }
 
 # far load groups
@@ -219,7 +291,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {![info exists had_pins($name)] || $had_pins($name) ne [eco_net_pins $net]} {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_split_nets $name]} {
       error "eco: the repairs changed the pins of clock net $name"
     }
     if {![dict exists $reroute $name]} {
@@ -235,11 +307,13 @@ foreach name [array names was_at] {
   }
 }
 
-# The clock nets keep their drivers and loads: the SRAMs' clock pins are 20 ps ahead of
-# the registers, and hold repair would otherwise read a different lead than the tree built.
+# Apart from the copies of clock leaf drivers, the clock nets keep their drivers and loads:
+# the SRAMs' clock pins are 20 ps ahead of the registers, and hold repair would otherwise
+# read a different lead than the tree built.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists was_master($name)] && $was_master($name) eq [[$inst getMaster] getName]} continue
+  if {$name in $clock_copies} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {

@@ -1,5 +1,6 @@
-# Shared by the sessions of the ECO stage (flow/eco_extract.tcl, flow/eco.tcl,
-# flow/eco_route.tcl, flow/eco_report.tcl, flow/eco_swap.tcl).
+# Shared by the sessions of the ECO stage (flow/eco_extract.tcl, flow/eco_clock.tcl,
+# flow/eco.tcl, flow/eco_route.tcl, flow/eco_report.tcl, flow/eco_swap.tcl,
+# flow/eco_swap_apply.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 

@@ -1,4 +1,4 @@
-# ECO stage on the routed layout, fourth session: extraction of the result
+# ECO stage on the routed layout, fifth session: extraction of the result
 # Reads 5_4_eco.odb back in a session without jemalloc, as the finish stage will, and
 # extracts it for the closing summary.
 

@@ -1,6 +1,6 @@
-# ECO stage on the routed layout, third session: routing
-# Routes again the nets whose wires the second session (flow/eco.tcl) removed, places fill
-# and writes 5_4_eco.odb. The fourth session (flow/eco_report.tcl) reads it back and
+# ECO stage on the routed layout, fourth session: routing
+# Routes again the nets whose wires the third session (flow/eco.tcl) removed, places fill
+# and writes 5_4_eco.odb. The fifth session (flow/eco_report.tcl) reads it back and
 # extracts it.
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
@@ -17,7 +17,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
-# The second session removes the wires of every net that a tile edge cuts on one of its
+# The third session removes the wires of every net that a tile edge cuts on one of its
 # own pins, which caused each DRT-1231 stop of run a18's ECO. Should the router still stop
 # with DRT-1231, the named pins' nets lose their wires too and routing starts again, at
 # most twice.

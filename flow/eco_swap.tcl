@@ -1,14 +1,14 @@
-# ECO stage on the routed layout, fifth session: threshold-voltage swaps
-# The repairs of the second session (flow/eco.tcl) are timed on global routes of the nets
-# that they change, and the third session routes those nets in detail with other lengths
+# ECO stage on the routed layout, sixth session: threshold-voltage swaps
+# The repairs of the third session (flow/eco.tcl) are timed on global routes of the nets
+# that they change, and the fourth session routes those nets in detail with other lengths
 # and neighbours. In run a20 setup went from +20.0 ps at the repairs to -3.9 ps on the
 # extraction of the routed result (pipeline.container[21].alu.operand.operand_b[1]). The
 # kit's R, L and SL flavours of a cell share every pin and obstruction shape and differ only
 # in their implant layers, so a swap between them needs no routing. This session reads the
-# routed result (5_4_eco.odb) with the fourth session's extraction of it
+# routed result (5_4_eco.odb) with the fifth session's extraction of it
 # (5_4_eco_repaired.spef), swaps flavours on the paths that still miss, checks that no
 # cell moved, changed size or changed connections, and writes the list of swaps
-# (5_4_eco_swaps.txt), which the sixth session (flow/eco_swap_apply.tcl) applies.
+# (5_4_eco_swaps.txt), which the seventh session (flow/eco_swap_apply.tcl) applies.
 
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
 eco_load 5_4_eco.odb
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 
 # The resizer times each net whose pins it touches from that net's global route, and stops
 # on a routed database that has only the guides (RSZ-0074), so the nets are routed globally
-# again with the route stage's settings, as in the second session. Every net keeps its
+# again with the route stage's settings, as in the third session. Every net keeps its
 # extracted parasitics: the extraction is read after the estimate.
 source [file join $eco_flow route_layers.tcl]
 global_route
@@ -48,7 +48,7 @@ eco_read_spef repaired
 eco_summary "routed, before the swaps"
 
 # setup: faster flavours on the failing paths
-# The fourth session's extraction read run a20's miss exactly as sign-off did (-3.9 ps), so
+# The fifth session's extraction read run a20's miss exactly as sign-off did (-3.9 ps), so
 # a margin of 5 ps is kept here.
 repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
 
@@ -130,7 +130,7 @@ eco_read_spef repaired
 puts "eco: [llength $swaps] cells changed flavour ($hold_swaps for hold)"
 eco_summary "after the swaps"
 
-# The swaps are written as a list, which the sixth session (flow/eco_swap_apply.tcl) applies
+# The swaps are written as a list, which the seventh session (flow/eco_swap_apply.tcl) applies
 # to the routed result. This session's database is not written: run a22's session swapped
 # two AND2 cells by replace_cell with the global router in incremental mode, and the five
 # nets on their pins lost every wire, which sign-off's LVS found open.

@@ -1,12 +1,12 @@
-# ECO stage on the routed layout, sixth session: the threshold-voltage swaps applied
-# Reads the routed result (5_4_eco.odb) and the fifth session's list of swaps
+# ECO stage on the routed layout, seventh session: the threshold-voltage swaps applied
+# Reads the routed result (5_4_eco.odb) and the sixth session's list of swaps
 # (5_4_eco_swaps.txt), and gives each listed cell its new master by the database alone
 # (dbInst swapMaster), with neither the resizer nor the global router loaded. In run a22
-# the fifth session's own database had lost every wire of the five nets on the pins of the
+# the sixth session's own database had lost every wire of the five nets on the pins of the
 # two cells that it swapped by replace_cell, while swapMaster on the same routed database
 # kept them. The session stops if a listed cell is missing or its new master is not a
 # flavour of its old one, and if any net's wire came or went. It then times the result on
-# the fourth session's extraction (5_4_eco_repaired.spef), whose wires are unchanged,
+# the fifth session's extraction (5_4_eco_repaired.spef), whose wires are unchanged,
 # without extracting, since OpenRCX rewrites the wires it reads (see eco_extract in
 # flow/eco_procs.tcl), and writes 5_4_eco_swapped.odb, which the finish stage reads.
 

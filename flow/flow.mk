@@ -40,6 +40,7 @@ flow_inputs_grt := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk $(flow
 	$(flow_root)/flow/parasitics.tcl
 flow_inputs_route := $(flow_root)/flow/layout.mk $(flow_root)/flow/route.mk
 flow_inputs_eco := $(flow_root)/flow/layout.mk $(flow_root)/flow/eco_procs.tcl $(flow_root)/flow/eco_extract.tcl \
+	$(flow_root)/flow/eco_clock.tcl \
 	$(flow_root)/flow/eco.tcl $(flow_root)/flow/eco_route.tcl $(flow_root)/flow/eco_report.tcl \
 	$(flow_root)/flow/eco_swap.tcl $(flow_root)/flow/eco_swap_apply.tcl \
 	$(flow_root)/flow/route_layers.tcl $(flow_root)/flow/parasitics.tcl \
@@ -115,8 +116,9 @@ $(flow_stamps)/route.done: $(flow_stamps)/route.inputs $(flow_stamps)/grt.done
 	touch $@
 
 # The ECO stage repairs timing on the extracted routed layout and routes again what the
-# repairs changed and what the detailed router left, in six sessions: extraction
-# (flow/eco_extract.tcl), repairs (flow/eco.tcl), routing (flow/eco_route.tcl), the
+# repairs changed and what the detailed router left, in seven sessions: extraction
+# (flow/eco_extract.tcl), the choice of clock leaves to divide at TT (flow/eco_clock.tcl),
+# repairs (flow/eco.tcl), routing (flow/eco_route.tcl), the
 # extraction of the result (flow/eco_report.tcl), the choice of threshold-voltage swaps on
 # that extraction, which need no routing (flow/eco_swap.tcl), and the swaps applied by the
 # database alone (flow/eco_swap_apply.tcl). It reads the route stage's filled
@@ -129,6 +131,7 @@ flow_eco_orfs = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS
 $(flow_stamps)/eco.done: $(flow_stamps)/eco.inputs $(flow_stamps)/route.done
 	rm -f $(flow_results)/5_4_eco*
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock run
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	LD_PRELOAD=$(flow_jemalloc) $(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$(flow_eco_orfs) RUN_SCRIPT=$(flow_root)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report run
