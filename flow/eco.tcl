@@ -45,50 +45,12 @@ foreach net [$block getNets] {
   set had_pins([$net getName]) [eco_net_pins $net]
 }
 
-# Global routes for the resizer
-# On a routed layout the resizer estimates each net that it changes from its global route,
-# and the routed database holds only the guides, from which it stopped with RSZ-0074. The
-# layout is therefore routed globally again with the route stage's settings (the router
-# restores each routed net from its guides). Every other net keeps its extracted
-# parasitics: the global-route estimate is made first and overwritten by the extraction.
-source [file join $eco_flow route_layers.tcl]
-global_route
-global_route -start_incremental
-estimate_parasitics -global_routing
-eco_read_spef routed
-
-# Sign-off extracts the same layout again, so hold keeps a margin of 10 ps here rather
-# than the 15 ps that the earlier stages keep against estimated wires. With 5 ps, run a20
-# left input_buffer.gen_entry[1].data[212]/SI at -1.9 ps on the stage's own extraction and
-# sign-off read -6.8 ps at SS, and the rerouted nets took pipeline.xb_keys[46]/SI from
-# within the margin to -4.6 ps, on a path of R cells that no later swap can slow.
-# The nets that are routed again come back longer than their global routes: run b7's
-# extraction after its ECO had four pins up to 9.4 ps over the 320 ps slew limit, and with
-# a margin of 5% run b8 still had one at 321.4 ps at FF, so slew is repaired to 10% inside
-# the Liberty limits that sign-off applies, and capacitance to 5%.
-set ::env(HOLD_SLACK_MARGIN) 10
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN) 5
-# After each repair, every net whose pins it left as they were is timed from the extraction
-# again (see eco_read_spef_except in flow/eco_procs.tcl).
-proc eco_changed_nets {block} {
-  upvar #0 had_pins had_pins
-  set changed {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![info exists had_pins($name)] || $had_pins($name) ne [eco_net_pins $net]} {
-      dict set changed [string map {\\ {}} $name] 1
-    }
-  }
-  return $changed
-}
-
 # clock leaves
 # Each leaf that the TT session (flow/eco_clock.tcl) chose gives the registers that it
 # named to a copy of its driver: the same cell, fed from the driver's input net and placed
-# at the centre of those registers. The copy and its nets are routed again with the rest of
-# the changes, and the repairs below time them from their global routes.
+# at the centre of those registers. This comes ahead of the global routes, so that the
+# repairs below time the changed clock nets on their global routes, and these nets are
+# routed again in detail with the rest of the changes.
 set stream [open $::env(RESULTS_DIR)/5_4_eco_clock_leaves.txt]
 set clock_leaves [split [string trim [read $stream]] "\n"]
 close $stream
@@ -150,9 +112,53 @@ foreach leaf $clock_leaves {
   puts "eco: $count register clock pins of $name on $copy_name, a copy of [$driver_inst getName]"
 }
 puts "eco: [llength $clock_copies] copies of clock leaf drivers"
-if {[llength $clock_copies] > 0} {
-  estimate_parasitics -global_routing
-  eco_read_spef_except routed [eco_changed_nets $block]
+
+# Global routes for the resizer
+# On a routed layout the resizer estimates each net that it changes from its global route,
+# and the routed database holds only the guides, from which it stopped with RSZ-0074. The
+# layout is therefore routed globally again with the route stage's settings (the router
+# restores each routed net from its guides). Every other net keeps its extracted
+# parasitics: the global-route estimate is made first and overwritten by the extraction,
+# except on the clock nets that the copies above changed.
+source [file join $eco_flow route_layers.tcl]
+global_route
+global_route -start_incremental
+estimate_parasitics -global_routing
+if {[dict size $clock_split_nets] > 0} {
+  set skip {}
+  foreach name [dict keys $clock_split_nets] {
+    dict set skip [string map {\\ {}} $name] 1
+  }
+  eco_read_spef_except routed $skip
+} else {
+  eco_read_spef routed
+}
+
+# Sign-off extracts the same layout again, so hold keeps a margin of 10 ps here rather
+# than the 15 ps that the earlier stages keep against estimated wires. With 5 ps, run a20
+# left input_buffer.gen_entry[1].data[212]/SI at -1.9 ps on the stage's own extraction and
+# sign-off read -6.8 ps at SS, and the rerouted nets took pipeline.xb_keys[46]/SI from
+# within the margin to -4.6 ps, on a path of R cells that no later swap can slow.
+# The nets that are routed again come back longer than their global routes: run b7's
+# extraction after its ECO had four pins up to 9.4 ps over the 320 ps slew limit, and with
+# a margin of 5% run b8 still had one at 321.4 ps at FF, so slew is repaired to 10% inside
+# the Liberty limits that sign-off applies, and capacitance to 5%.
+set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 5
+# After each repair, every net whose pins it left as they were is timed from the extraction
+# again (see eco_read_spef_except in flow/eco_procs.tcl).
+proc eco_changed_nets {block} {
+  upvar #0 had_pins had_pins
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists had_pins($name)] || $had_pins($name) ne [eco_net_pins $net]} {
+      dict set changed [string map {\\ {}} $name] 1
+    }
+  }
+  return $changed
 }
 
 # far load groups
