@@ -45,94 +45,18 @@ foreach net [$block getNets] {
   set had_pins([$net getName]) [eco_net_pins $net]
 }
 
-# clock leaves
-# Each leaf that the TT session (flow/eco_clock.tcl) chose gives the registers that it
-# named to a copy of its driver: the same cell, fed from the driver's input net and placed
-# at the centre of those registers. This comes ahead of the global routes, so that the
-# repairs below time the changed clock nets on their global routes, and these nets are
-# routed again in detail with the rest of the changes.
-set stream [open $::env(RESULTS_DIR)/5_4_eco_clock_leaves.txt]
-set clock_leaves [split [string trim [read $stream]] "\n"]
-close $stream
-set clock_split_nets {}
-set clock_copies {}
-foreach leaf $clock_leaves {
-  if {$leaf eq ""} continue
-  lassign $leaf name pins
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: clock leaf $name is not in the database"
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    error "eco: clock leaf $name has no driver"
-  }
-  set driver_inst [$driver getInst]
-  set master [$driver_inst getMaster]
-  set upper [[$driver_inst findITerm A] getNet]
-  set iterms {}
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
-      error "eco: clock pin $pin is not on leaf $name"
-    }
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend iterms $iterm
-  }
-  set count [llength $iterms]
-  set copy_name "eco_clock_[expr {[llength $clock_copies] + 1}]"
-  set copy [odb::dbInst_create $block $master $copy_name]
-  $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
-    [expr {$sum_y / $count - [$master getHeight] / 2}]
-  $copy setPlacementStatus PLACED
-  set lower [odb::dbNet_create $block "${copy_name}_net"]
-  $lower setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $lower setNonDefaultRule [$net getNonDefaultRule]
-  }
-  [$copy findITerm A] connect $upper
-  [$copy findITerm Y] connect $lower
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $lower
-  }
-  foreach changed [list $net $upper $lower] {
-    dict set clock_split_nets [$changed getName] 1
-  }
-  lappend clock_copies $copy_name
-  puts "eco: $count register clock pins of $name on $copy_name, a copy of [$driver_inst getName]"
-}
-puts "eco: [llength $clock_copies] copies of clock leaf drivers"
-
 # Global routes for the resizer
 # On a routed layout the resizer estimates each net that it changes from its global route,
 # and the routed database holds only the guides, from which it stopped with RSZ-0074. The
 # layout is therefore routed globally again with the route stage's settings (the router
 # restores each routed net from its guides). Every other net keeps its extracted
-# parasitics: the global-route estimate is made first and overwritten by the extraction,
-# except on the clock nets that the copies above changed.
+# parasitics: the global-route estimate is made first and overwritten by the extraction.
 source [file join $eco_flow route_layers.tcl]
 global_route
 global_route -start_incremental
+
 estimate_parasitics -global_routing
-if {[dict size $clock_split_nets] > 0} {
-  set skip {}
-  foreach name [dict keys $clock_split_nets] {
-    dict set skip [string map {\\ {}} $name] 1
-  }
-  eco_read_spef_except routed $skip
-} else {
-  eco_read_spef routed
-}
+eco_read_spef routed
 
 # Sign-off extracts the same layout again, so hold keeps a margin of 10 ps here rather
 # than the 15 ps that the earlier stages keep against estimated wires. With 5 ps, run a20
@@ -260,6 +184,78 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   puts "eco: hold pass $pass, [dict size $pins] endpoints within the margin, $hold_buffers buffers so far"
 }
+
+# clock leaves
+# Each leaf that the TT session (flow/eco_clock.tcl) chose gives the registers that it
+# named to a copy of its driver: the same cell, fed from the driver's input net and placed
+# at the centre of those registers. The copies come after the repairs, which therefore
+# time the leaves as routed: made ahead of them on run b13's database, with the changed
+# clock nets timed on global routes, they stopped repair_design on the global route of an
+# unrelated net (RSZ-0074 on ex_data[22]), and made after the global routes had started
+# and followed by a new estimate, they stopped it with EST-0104. The fifth session extracts the result
+# with the copies routed, and the sixth swaps flavours on any path that then misses.
+set stream [open $::env(RESULTS_DIR)/5_4_eco_clock_leaves.txt]
+set clock_leaves [split [string trim [read $stream]] "\n"]
+close $stream
+set clock_split_nets {}
+set clock_copies {}
+foreach leaf $clock_leaves {
+  if {$leaf eq ""} continue
+  lassign $leaf name pins
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: clock leaf $name is not in the database"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: clock leaf $name has no driver"
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  set upper [[$driver_inst findITerm A] getNet]
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      error "eco: clock pin $pin is not on leaf $name"
+    }
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend iterms $iterm
+  }
+  set count [llength $iterms]
+  set copy_name "eco_clock_[expr {[llength $clock_copies] + 1}]"
+  set copy [odb::dbInst_create $block $master $copy_name]
+  $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+    [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  set lower [odb::dbNet_create $block "${copy_name}_net"]
+  $lower setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $lower setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm A] connect $upper
+  [$copy findITerm Y] connect $lower
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $lower
+  }
+  foreach changed [list $net $upper $lower] {
+    dict set clock_split_nets [$changed getName] 1
+  }
+  lappend clock_copies $copy_name
+  puts "eco: $count register clock pins of $name on $copy_name, a copy of [$driver_inst getName]"
+}
+puts "eco: [llength $clock_copies] copies of clock leaf drivers"
+
 
 # Cells with their old footprint are locked, so that legalization moves only new and
 # resized cells.
