@@ -12,9 +12,13 @@
 # layout this session read 65.03 ps at TT at the clock pin where sign-off read 65.05 ps.
 #
 # Rule: the register clock pins of such a leaf are sorted along the axis on which they
-# spread most and cut into two halves at the median. The half whose centre lies farther
-# from the driver moves to the copy, which is placed at that centre. Each part then has
-# half the loads over about half the span. Clock pins of clock gates and SRAMs, and leaves
+# spread most and cut in two where the two parts' summed squared distances from their own
+# centres along that axis are least (two-means in one dimension): at the widest gap
+# between clusters, and near the median for pins spread evenly. The part whose centre lies
+# farther from the driver moves to the copy, which is placed at that centre. On run b13's
+# slow leaf, whose 30 pins lie in two clusters (x = 334 to 359 um and 387 to 398 um), a cut
+# at the median would have moved three pins of the driver's cluster 35 um away with the
+# other cluster. Clock pins of clock gates and SRAMs, and leaves
 # with fewer than two registers or a driver that is not a buffer or an inverter, are left
 # as they are and named in the log.
 
@@ -92,7 +96,21 @@ foreach name [lsort [dict keys $over]] {
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
+  set best ""
+  for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+    set cost 0.0
+    foreach part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+      set values [lmap sink $part {expr {double([lindex $sink $axis])}}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      foreach value $values {
+        set cost [expr {$cost + ($value - $mean) ** 2}]
+      }
+    }
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set half $cut
+    }
+  }
   set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   set box [$driver getBBox]
   set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
