@@ -25,17 +25,17 @@ mau-B,bench_latency_cycles,9
 mau-B,bench_traffic_end_ns,30187.5
 mau-B,bench_traffic_start_ns,26088.5
 mau-B,bench_vectors_per_kcycle,1000
-mau-B,cell_area_um2,14010.8
+mau-B,cell_area_um2,14011.2
 mau-B,core_area_um2,61509.1
 mau-B,die_area_um2,62914.3
 mau-B,excepted_endpoints,460
 mau-B,exceptions,12
-mau-B,hold_slack_ns,0.010097
+mau-B,hold_slack_ns,0.010032
 mau-B,max_delays_ns,1
 mau-B,multicycles,3
 mau-B,period_ns,1
-mau-B,power_mw,169.711
-mau-B,setup_slack_ns,0.021369
+mau-B,power_mw,169.721
+mau-B,setup_slack_ns,0.021285
 mau-B,synth_cells,83339
 mau-B,timed_endpoints,49746
-mau-B,wire_length_um,1.43121e+06
+mau-B,wire_length_um,1.43118e+06
