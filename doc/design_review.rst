@@ -222,3 +222,8 @@ The design plan of Strawberry-MAU was checked against the requirements by workin
      - minor
      - Each check of the design rests while ``scan_en`` is high and starts again at the next logic reset. The checks are not synthesized.
      - Bench run ``test=core_reset+scan_shift``: scan shift at 100 MHz with every input random, both resets at their minimum length, three times, and then checked traffic.
+   * - C23
+     - One leaf BUFx24 of ``pipeline.cm_clk`` drove 30 registers in two clusters over 64 um, all within the tree step's 45 um distance, and its six farthest clock pins read 65.0 ps at TT against 60 ps (revision B). The distance alone does not bound a leaf's slew.
+     - serious
+     - The ECO stage times the routed extraction at TT. Each clock leaf with a register clock pin over 54 ps has its register clock pins cut in two where the parts spread least along their longer spread, and the part farther from the driver moves to a copy of the driver at its centre, routed with the ECO's other changes.
+     - ECO logs of runs a28 and b14 (one leaf chosen in revision B, 12 of its 30 register clock pins on the copy; none in revision A) and sign-off's clock slew in both revisions: 42.4 ps at TT in revision B, against 65.0 ps in run b13.

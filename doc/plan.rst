@@ -426,7 +426,7 @@ Clock distribution
 
 ``clk`` enters at the middle of the west edge and ``rp_clk`` beside it. Each stage's register group, each SRAM and each configuration register group has its own clock gate, 161 in all. Port budgets count from the mean clock arrival at the registers, so every register on a port path must lie within 30 ps of that mean at every corner. The stock tree does not meet this (run records a4 and a5), because a stage gate drives 500 to 900 registers spread over the whole length from one place.
 
-The length is divided into four regions of about 140 um. A stage gate whose registers lie in several regions is copied into each of them, beside its registers, with the same enable. A spine of BUFx24 buffers about 140 um apart carries ``clk`` from its pin to the middle of the length and splits it twice, so that every region's tap lies at the same depth. The spine's nets carry a rule of double width and spacing, which also keeps them on M4 to M7 in global routing. Each region has one tap in the middle of the logic band for the register gates and one at the foot of the macro row for the SRAM gates. The tree builder then builds only below the taps and the gates, with its wires estimated on M5. Each SRAM's gate is an ICGx4, sized before the tree is built, because its 25 fF clock pin gave an ICGx1 384 ps of slew at SS (run a18). Leaf clusters span at most 25 um. After the tree, delay buffers bring each gate and each leaf to within 10 ps of the arrival that 95% of the registers reach, and the SRAM gates 20 ps ahead of it, which eases hold at the SRAM inputs. ``rp_clk``'s registers are trimmed in the same way. The SRAM clock pins stay on their own gates and never form a separate macro tree. ``scripts/clock_skew.tcl`` reports the insertion delay and the distance from the mean over the port registers, all registers and the SRAM clock pins at each corner, each corner in its own session.
+The length is divided into four regions of about 140 um. A stage gate whose registers lie in several regions is copied into each of them, beside its registers, with the same enable. A spine of BUFx24 buffers about 140 um apart carries ``clk`` from its pin to the middle of the length and splits it twice, so that every region's tap lies at the same depth. The spine's nets carry a rule of double width and spacing, which also keeps them on M4 to M7 in global routing. Each region has one tap in the middle of the logic band for the register gates and one at the foot of the macro row for the SRAM gates. The tree builder then builds only below the taps and the gates, with its wires estimated on M5. Each SRAM's gate is an ICGx4, sized before the tree is built, because its 25 fF clock pin gave an ICGx1 384 ps of slew at SS (run a18). The tree builder is asked for leaf clusters of at most 25 um across, which it does not always hold, so two later steps bound what a leaf drives. After the tree, each register clock pin more than 45 um from its leaf driver moves onto a copy of that driver, fed from the driver's input net, and delay buffers then bring each gate and each leaf to within 10 ps of the arrival that 95% of the registers reach, and the SRAM gates 20 ps ahead of it, which eases hold at the SRAM inputs. ``rp_clk``'s registers are trimmed in the same way. The SRAM clock pins stay on their own gates and never form a separate macro tree. After routing, the ECO stage times the extraction at TT, the corner of the 60 ps clock slew limit, and divides each leaf with a register clock pin over 54 ps: its register clock pins are cut in two along their longer spread where the two parts spread least, and the part farther from the driver moves to a copy of the driver placed at that part's centre. ``scripts/clock_skew.tcl`` reports the insertion delay and the distance from the mean over the port registers, all registers and the SRAM clock pins at each corner, each corner in its own session.
 
 RTL freeze
 ----------
