@@ -1,6 +1,46 @@
 Strawberry-MAU releases
 =======================
 
+Release 1.2
+-----------
+
+Tag ``v1.2``. Both revisions are signed off. The flow and sign-off ran on the files of commit c5251a5, and on those of commit 777156b, which empties ``signoff/pending``; the tagged commit adds only documents and the run record, which no flow stage reads.
+
+What ships
+~~~~~~~~~~
+
+As in release 1.1, for each revision, built by ``make signoff`` and ``make views`` and not committed: the routed database, the GDS, the LEF abstract, the netlist with scan (plain and with power pins), the SPEF of each corner, a Liberty view for each of SS, TT and FF, and the SDC of modes ``func`` and ``shift``, under ``build/flow/A``, ``build/flow/B``, ``build/views/A`` and ``build/views/B``. The Strawberry-MAU integration notes describe them, with the figures of this release.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* RTL (commit befc018): a configuration apply frees every drain claim in its own cycle, also in a stall, so that the vectors after a drain leave exactly 9 or 17 cycles after they were offered. The design's checks rest in scan shift until the next logic reset. Assertions are not synthesized.
+* Bench: configuration drains applied in a stall and under backpressure, the configuration that each vector sees at a drain's boundary, and scan shift with random inputs before functional use.
+* Flow: spare cell groups for metal-only changes after global placement (159 in revision A, 156 in revision B), one list of cells not to use for every stage and the ECO's repairs, slew repaired to 20% inside the limits before the ECO, buffers for far groups of loads in the ECO, and global and detailed routing stamped apart.
+* Flow: an ECO session times the routed extraction at TT and divides every clock leaf that has a register clock pin over 54 ps: the part of its registers farther from the driver moves to a copy of the driver at that part's centre.
+* Views: the Liberty models are moved onto flat timing by ``scripts/views_model.tcl``, and ``make views-compare`` fails on a port group optimistic by more than 1 ps.
+* Checks: ``make signoff`` runs the spare-group and cell-list checks, and resumes a stopped run.
+
+Run
+~~~
+
+Runs a28 (revision A) and b14 (revision B), record ``runs/a28_b14_clock_leaves.rst``: ``make signoff`` in a clone beside the locked limits, so that sign-off's lock check ran. It kept synthesis to detailed routing from runs a27 and b13 (record ``runs/a27_b13_drain_claims.rst``, one ``make signoff`` of commit befc018, fast-forwarded during detailed routing to commit 77b8caa), whose stage inputs are the same by content, and ran the ECO stage, finish and both sign-off runs again. It was resumed once, after the pending row was taken out, and then took 58:19. Unlike release 1.1, no single ``make signoff`` of a clean clone built this release from synthesis.
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS mau-A: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mau-B: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's scripts passed for both revisions: scan shift, four-state reset, utilization, port-register skew (28.4 and 18.9 ps against 30), SLVT share (16.0% and 15.1%), floorplan with power sources, the cell list, the spare groups and the pin comparison. Setup is +20.5 and +21.3 ps at SS, hold +10.0 ps at FF in both, and the worst clock slew 45.5 and 42.4 ps at TT.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` is empty. The known weaknesses that the README lists stand, among them: no clean-clone ``make signoff`` of this release yet; the SRAMs have typical-only views and no layout, so every figure that involves them is an estimate; three mutant survivors that no output shows.
+
 Release 1.1
 -----------
 

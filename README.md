@@ -2,46 +2,47 @@
 
 Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, 560 x 118.26 um, and revision B, whose east edge lies 5% of that length further west.
 
-![Revision A after the ECO stage (run a27)](runs/a27_route.png)
+![Revision B after the ECO stage (run b14)](runs/b14_route.png)
 
-The layout of the current RTL comes from runs a27 (revision A) and b13 (revision B), one `make signoff` of a clone of commit befc018, fast-forwarded during detailed routing to commit 77b8caa, whose changes (the bench and documents) no flow stage reads (record `runs/a27_b13_drain_claims.rst`). **Revision A is signed off**: SIGNOFF PASS for `mau-A`, with sign-off's lock and frozen checks. **Revision B is not**: `mau-B` failed on clock slew alone, six register clock pins of one leaf net at 65.0 ps at TT against 60 ps, and that miss stands in `signoff/pending`. Every project script passes in both revisions (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, cell list, spare groups and the pin comparison). No release holds this layout yet. Release 1.1 (`doc/release.rst`, commit 63bbedb, tag `v1.1`, runs a24 and b11) has both revisions signed off but predates the drain fix below, so in it a configuration write applied in a stall delays the vectors after it by a cycle. The RTL was frozen at commit c06f844. Four changes since, each with its reason, change the netlist: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15), so that the gathers do not collect the whole vector in one place, and commit befc018 frees every configuration drain claim at the apply, also in a stall, so that the vectors after a drain leave exactly 9 or 17 cycles after they were offered (Strawberry-MAU interface specification, section Latency; runs a27 and b13). Assertions added since change no logic, and the same commit holds them off in scan shift until the next logic reset.
+The layout of the current RTL comes from runs a28 (revision A) and b14 (revision B), one `make signoff` of a clone at commit c5251a5 beside the locked limits, resumed once at commit 777156b (record `runs/a28_b14_clock_leaves.rst`). It kept synthesis to detailed routing from runs a27 and b13 (record `runs/a27_b13_drain_claims.rst`), whose stage inputs are the same by content, and ran the ECO stage, finish and sign-off again. **Both revisions are signed off**: SIGNOFF PASS for `mau-A` and `mau-B`, with sign-off's lock and frozen checks, and `signoff/pending` is empty. Every project script passes in both revisions (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, cell list, spare groups and the pin comparison). Release 1.2 (`doc/release.rst`, tag `v1.2`) holds this layout. The RTL was frozen at commit c06f844. Four changes since, each with its reason, change the netlist: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15), so that the gathers do not collect the whole vector in one place, and commit befc018 frees every configuration drain claim at the apply, also in a stall, so that the vectors after a drain leave exactly 9 or 17 cycles after they were offered (Strawberry-MAU interface specification, section Latency; runs a27 and b13). Assertions added since change no logic, and the same commit holds them off in scan shift until the next logic reset.
 
 ## Targets and results
 
-Figures are from runs a27 (A) and b13 (B), sign-off after detailed routing and the ECO stage, unless named otherwise.
+Figures are from runs a28 (A) and b14 (B), sign-off after detailed routing and the ECO stage, unless named otherwise. Run a28's database is the same as run a27's.
 
-| target | specification | revision A (a27) | revision B (b13) |
+| target | specification | revision A (a28) | revision B (b14) |
 |---|---|---|---|
-| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +20.5 ps; +159.1 ps at TT | +21.4 ps; +165.3 ps at TT |
-| hold | met at every corner with 10 ps uncertainty | +10.0 ps at FF, +15.9 ps at TT, +23.7 ps at SS | +10.1 ps at FF, +17.6 ps at TT, +28.1 ps at SS |
-| clock slew | 60 ps at TT | 45.5 ps | **65.0 ps, not met** (6 pins of one leaf net; `signoff/pending`) |
+| clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +20.5 ps; +159.1 ps at TT | +21.3 ps; +165.0 ps at TT |
+| hold | met at every corner with 10 ps uncertainty | +10.0 ps at FF, +15.9 ps at TT, +23.7 ps at SS | +10.0 ps at FF, +17.6 ps at TT, +28.2 ps at SS |
+| clock slew | 60 ps at TT | 45.5 ps | 42.4 ps |
 | pin slew and capacitance | Liberty limits at every corner | met | met |
-| port-register skew | within 30 ps of the mean arrival at every corner | 28.4 ps (`make check-skew`) | 19.0 ps |
+| port-register skew | within 30 ps of the mean arrival at every corner | 28.4 ps (`make check-skew`) | 18.9 ps |
 | register port `rp_clk` | 10 ns, asynchronous | met | met |
 | latency, one and two passes | at most 10 and 17 cycles | 9 and 17 cycles (bench `test=workload`), and exactly 17 after a drain applied in a stall (`test=register_traffic+drain_stall`) | the same netlist |
 | throughput, no chaining and every vector chaining | 999 and 499 vectors per 1000 cycles or more | 1000 and 500 | the same netlist |
 | die area | 65,500 to 66,800 um2 (B: 0.95 times) | 66,226 um2 | 62,914 um2 |
 | utilization at floorplan | 42% (B: 42 / 0.95) | 42.0% within 0.5 (`make check-utilization`) | 44.2% within 0.5 |
-| cells | about 50,000 (planned size 100,000 in sign-off) | 83,339 after synthesis, 105,698 placed | 105,768 placed |
+| cells | about 50,000 (planned size 100,000 in sign-off) | 83,339 after synthesis, 105,698 placed | 105,769 placed |
 | revision B pins | north, south and west pins unchanged | 514, 514 and 120 unchanged, 62 east pins in order (`make check-pins`) | |
 | SLVT share | at most 32% of cells | 16.0% | 15.1% |
 | scan | full scan, 16 chains, chain 15 on `rp_clk` | 64 bits through all 16 chains of the final netlist, longest 737 flops | the same |
 | static IR drop | 3% per rail | 2.85% at 169.1 mW | 2.87% at 169.7 mW |
-| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.9% of tracks), zero violations at iteration 11; routing, DRC and LVS pass | zero overflow (28.5%), zero violations at iteration 8; pass |
+| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.9% of tracks, run a27), zero violations at iteration 11; routing, DRC and LVS pass | zero overflow (28.5%, run b13), zero violations at iteration 8; pass |
 | coverage | 90% of lines and branches | 100% and 100% | |
 | mutants | 85% and 70% caught | 100% and 85% caught, three control survivors that no output shows | |
 
-SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. The `make signoff` of runs a27 and b13 took 5:20:42 on a machine of the build kind (15 cores, 48 GB, 32 GB of swap): synthesis 3 minutes, both flows side by side (4.0 and 3.9 hours; detailed routing 84 and 77 minutes), both sign-off runs side by side (78 and 74 minutes, with `make -j2 views` beside them) and the scripts. The largest single process peaked at 22.1 GB and the machine's memory in use at 42.8 GB.
+SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. A `make signoff` from a clean clone took 5:20:42 in runs a27 and b13 on a machine of the build kind (15 cores, 48 GB, 32 GB of swap): synthesis 3 minutes, both flows side by side (4.0 and 3.9 hours; detailed routing 84 and 77 minutes), both sign-off runs side by side (78 and 74 minutes, with `make -j2 views` beside them) and the scripts. The largest single process peaked at 22.1 GB and the machine's memory in use at 42.8 GB. Runs a28 and b14 ran only the ECO stage (about 45 minutes), finish and sign-off (about an hour) again.
 
+## Release 1.2
 
-## Since release 1.1
-
-The flow adds spare cell groups after global placement for metal-only changes (159 in revision A and 156 in revision B, every row site within 20 um of a spare of each function, Strawberry-MAU specification, section Spare cells), holds the ECO's repairs to the flow's list of cells not to use, repairs slew to 20% inside the limits before the ECO, buffers far groups of loads in the ECO, and stamps global and detailed routing apart. Sign-off's frozen check compares each layout with the netlist with scan, and `make signoff` runs the spare and cell-list checks and resumes a stopped run (runs a25, b12 and a26, record `runs/a25_b12_spares_and_cell_list.rst`). The hand-off timing models are a late and an early library for each corner and for modes `func` and `shift`, moved onto flat timing by `scripts/views_model.tcl`, and `make views-compare` fails on any port group optimistic by more than 1 ps (Strawberry-MAU integration notes, section Timing model, with the figures of runs a25 and b12). The bench checks configuration drains applied in a stall and under backpressure, the configuration that each vector sees at a drain's boundary, and scan shift with random inputs before functional use.
+Release 1.2 holds the configuration drain fix (RTL commit befc018) in both revisions, both signed off. Since release 1.1 the flow adds spare cell groups for metal-only changes, holds the ECO's repairs to the flow's list of cells not to use, repairs slew before the ECO, buffers far groups of loads in the ECO, and divides in the ECO every clock leaf that has a register clock pin over 54 ps at TT on the routed extraction; the hand-off timing models are moved onto flat timing; and the bench checks drains applied in a stall and scan shift with random inputs. `doc/release.rst` lists the changes and the runs.
 
 ## Open items and known weaknesses
 
-* Revision B is not signed off: in run b13 one leaf BUFx24 of `pipeline.cm_clk` drives 30 flops over 64 um, and its six farthest clock pins, 41 to 44 um from the driver, read 65.0 ps at TT against 60 ps. The tree step moves such pins onto a copy of their driver only beyond 45 um. No fix has run yet; the miss stands in `signoff/pending`.
-* No release holds the drain fix yet, since revision B is not signed off. Release 1.1 keeps the fault: a configuration write applied in a stall cycle delays the vectors after it by one cycle, and vectors waiting in the input buffer at an apply by three.
+* Release 1.2's layout comes from a resumed `make signoff` that kept the routed databases of runs a27 and b13, whose stage inputs are unchanged by content. No `make signoff` of a clean clone has yet built the release commit from synthesis to sign-off in one run.
+* Release 1.1 keeps the drain fault: a configuration write applied in a stall cycle delays the vectors after it by one cycle, and vectors waiting in the input buffer at an apply by three.
+* The ECO divides a clock leaf after its timing repairs, so the repairs time that leaf as routed before the division; the later sessions time the extraction of the result and swap flavours on any path that then misses (none in run b14, whose setup and hold moved by 0.1 ps or less). A leaf is divided once: a part still over 60 ps would show only in sign-off.
+* The tree step does not hold its 25 um leaf cluster setting everywhere; in revision B one leaf's registers spread over 64 um (run b13), and only the ECO bounds such leaves' slew.
 * The ECO still finds nets near the slew limit (1 in revision A and 5 in revision B in runs a27 and b13, within its 10% margin), because the global route stage buffers a long net once and does not time the nets that it creates again. The ECO repairs them.
 * The spare groups take 1.5% of the placed cells, above the usual 1%, because the pin channels and the rows along the macros need groups of their own to keep every site within 20 um.
 * Detailed routing starts from about 61,000 violations in revision A and 62,000 in revision B (runs a27 and b13), most of them pin access in the crowded middle of the band (runs a25 and b12). A trial placement at a target density of 0.45 cut them by 10% after the first iteration and 24% after the second, for 6.6% more wire, and was not carried to sign-off.
