@@ -100,7 +100,15 @@ The tables that the third and the fourth ``make signoff`` printed at their ends 
 
 The ECO and finish stages took 61 and 60 minutes in revisions A and B, of which the ECO's detailed routing took 20. ``make -j2 views`` ran beside the sign-off runs from 05:40, and the machine's memory in use, 44.3 GB at most, includes it.
 
-What was not run
-----------------
+Views, integration report and what was not run
+----------------------------------------------
 
-NOTRUN
+``make -j2 views`` wrote both revisions' views from the final databases of this run, beside the sign-off runs, and ``make -j2 views-compare`` on them passed for both revisions at SS, TT and FF in modes ``func`` and ``shift``:
+
+.. code-block:: text
+
+   views-compare: PASS, no group optimistic by more than 1.0 ps and no functional group pessimistic by more than 10.0 ps
+
+``make integration-report RUN="a28 and b14"`` wrote the integration notes' figures for this run. The notes' Timing model section still gives the generator's moves on the databases of runs a25 and b12, which were not measured again.
+
+Not run: a ``make signoff`` of a clean clone of this commit, which would build synthesis to detailed routing again (runs a27 and b13 built them from the same stage inputs); the tree step with a lower far-pin distance, which the ECO's rule made unneeded here; a second division of a leaf, which the rule does not make.
