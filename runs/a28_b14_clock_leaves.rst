@@ -109,6 +109,6 @@ Views, integration report and what was not run
 
    views-compare: PASS, no group optimistic by more than 1.0 ps and no functional group pessimistic by more than 10.0 ps
 
-``make integration-report RUN="a28 and b14"`` wrote the integration notes' figures for this run. The notes' Timing model section still gives the generator's moves on the databases of runs a25 and b12, which were not measured again.
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of commit a22e4a4 in 16 minutes 34 seconds; the later commits change only this record. ``make integration-report RUN="a28 and b14"`` wrote the integration notes' figures for this run. The notes' Timing model section still gives the generator's moves on the databases of runs a25 and b12, which were not measured again.
 
 Not run: a ``make signoff`` of a clean clone of this commit, which would build synthesis to detailed routing again (runs a27 and b13 built them from the same stage inputs); the tree step with a lower far-pin distance, which the ECO's rule made unneeded here; a second division of a leaf, which the rule does not make.
