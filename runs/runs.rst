@@ -47,12 +47,14 @@ a27    77b8caa     befc018  sign-off  +20.5        0.0         +10.0      0     
 b13    77b8caa     befc018  sign-off  +21.4        0.0         +10.1      0         0 (iter. 8)   14,011
 a28    c5251a5     befc018  sign-off  +20.5        0.0         +10.0      0         0 (iter. 11)  14,012
 b14    c5251a5     befc018  sign-off  +21.3        0.0         +10.0      0         0 (iter. 8)   14,011
+a29    e20edaf     befc018  sign-off  +20.5        0.0         +10.0      0         0 (iter. 11)  14,012
+b15    e20edaf     befc018  sign-off  +21.3        0.0         +10.0      0         0 (iter. 8)   14,011
 ====== =========== ======== ========= ============ =========== ========== ========= ============= ==============
 
 Records
 -------
 
-``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a28, rows named mau-A; revision B's rows, named mau-B, by its run b14). The next whole run is compared with it.
+``signoff.csv`` holds the main figures of the last whole sign-off run and is written by ``signoff run signoff/mau.toml --record`` (run a29, rows named mau-A; revision B's rows, named mau-B, by its run b15; both wrote the same figures as runs a28 and b14). The next whole run is compared with it.
 
 * a1: first placement of the full design, ``a1_first_placement.rst``
 * a3: placement after the RTL timing fixes, ``a3_timing_fixes.rst``
@@ -82,3 +84,4 @@ Records
 * a25 and b12: spare groups, one list of cells not to use, slew repaired before the ECO, a run stopped in detailed routing and resumed, and a trial placement at a lower density; revision B signed off, revision A failed on the slew of one net; a26: revision A's ECO, finish and sign-off again from run a25's routed database with the ECO's step for far load groups, every layout check passed, same record
 * a27 and b13: the configuration drain fix (RTL commit befc018) laid out in both revisions by one ``make signoff`` of a clone beside the locked limits; revision A signed off, revision B failed on the clock slew of one leaf net (65.0 ps at TT), ``a27_b13_drain_claims.rst``
 * a28 and b14: the ECO's division of clock leaves over 54 ps at TT, run with the ECO, finish and sign-off on the routed databases of runs a27 and b13; both revisions signed off (revision B's worst clock slew 42.4 ps at TT), ``a28_b14_clock_leaves.rst``
+* a29 and b15: the clean ``make signoff`` of release 1.2 (a fresh clone of commit e20edaf, 4:59:27, no hand step); both revisions signed off, the final databases byte for byte those of runs a28 and b14, ``a29_b15_clean_release.rst``
