@@ -4,7 +4,7 @@ Strawberry-MAU releases
 Release 1.2
 -----------
 
-Tag ``v1.2``. Both revisions are signed off. The flow and sign-off ran on the files of commit c5251a5, and on those of commit 777156b, which empties ``signoff/pending``; the tagged commit adds only documents and the run record, which no flow stage reads.
+Tag ``v1.2`` on commit e20edaf. Both revisions are signed off by one ``make signoff`` of a fresh clone of that commit.
 
 What ships
 ~~~~~~~~~~
@@ -24,7 +24,7 @@ Changes since release 1.1
 Run
 ~~~
 
-Runs a28 (revision A) and b14 (revision B), record ``runs/a28_b14_clock_leaves.rst``: ``make signoff`` in a clone beside the locked limits, so that sign-off's lock check ran. It kept synthesis to detailed routing from runs a27 and b13 (record ``runs/a27_b13_drain_claims.rst``, one ``make signoff`` of commit befc018, fast-forwarded during detailed routing to commit 77b8caa), whose stage inputs are the same by content, and ran the ECO stage, finish and both sign-off runs again. It was resumed once, after the pending row was taken out, and then took 58:19. Unlike release 1.1, no single ``make signoff`` of a clean clone built this release from synthesis.
+Runs a29 (revision A) and b15 (revision B), record ``runs/a29_b15_clean_release.rst``: one ``make signoff`` of a fresh clone of commit e20edaf beside the locked limits, so that sign-off's lock check ran, from synthesis to sign-off with no hand step, in 4:59:27. Its final databases are byte for byte those of runs a28 and b14 (record ``runs/a28_b14_clock_leaves.rst``).
 
 Verdicts
 ~~~~~~~~
@@ -39,7 +39,7 @@ The project's scripts passed for both revisions: scan shift, four-state reset, u
 Open items
 ~~~~~~~~~~
 
-``signoff/pending`` is empty. The known weaknesses that the README lists stand, among them: no clean-clone ``make signoff`` of this release yet; the SRAMs have typical-only views and no layout, so every figure that involves them is an estimate; three mutant survivors that no output shows.
+``signoff/pending`` is empty. The known weaknesses that the README lists stand, among them: the SRAMs have typical-only views and no layout, so every figure that involves them is an estimate; three mutant survivors that no output shows.
 
 Release 1.1
 -----------

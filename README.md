@@ -2,15 +2,15 @@
 
 Strawberry-MAU is one match-action stage of a switch pipeline, built in ASAP7 for a 1.0 GHz clock. Each cycle it can accept a 512-bit header vector of 32 16-bit containers, look it up in up to four logical tables held in twelve exact-match SRAM banks, read action data from eight more banks and one VLIW instruction word, and let 24 ALUs rewrite the containers. A table keyed on another table's result is looked up in a second pass. The block is implemented flat in two outlines: revision A, 560 x 118.26 um, and revision B, whose east edge lies 5% of that length further west.
 
-![Revision B after the ECO stage (run b14)](runs/b14_route.png)
+![Revision B after the ECO stage (run b15)](runs/b15_route.png)
 
-The layout of the current RTL comes from runs a28 (revision A) and b14 (revision B), one `make signoff` of a clone at commit c5251a5 beside the locked limits, resumed once at commit 777156b (record `runs/a28_b14_clock_leaves.rst`). It kept synthesis to detailed routing from runs a27 and b13 (record `runs/a27_b13_drain_claims.rst`), whose stage inputs are the same by content, and ran the ECO stage, finish and sign-off again. **Both revisions are signed off**: SIGNOFF PASS for `mau-A` and `mau-B`, with sign-off's lock and frozen checks, and `signoff/pending` is empty. Every project script passes in both revisions (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, cell list, spare groups and the pin comparison). Release 1.2 (`doc/release.rst`, tag `v1.2`) holds this layout. The RTL was frozen at commit c06f844. Four changes since, each with its reason, change the netlist: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15), so that the gathers do not collect the whole vector in one place, and commit befc018 frees every configuration drain claim at the apply, also in a stall, so that the vectors after a drain leave exactly 9 or 17 cycles after they were offered (Strawberry-MAU interface specification, section Latency; runs a27 and b13). Assertions added since change no logic, and the same commit holds them off in scan shift until the next logic reset.
+The layout of the current RTL comes from runs a29 (revision A) and b15 (revision B), one `make signoff` of a fresh clone of commit e20edaf (tag `v1.2`) beside the locked limits, from synthesis to sign-off with no hand step (record `runs/a29_b15_clean_release.rst`). **Both revisions are signed off**: SIGNOFF PASS for `mau-A` and `mau-B`, with sign-off's lock and frozen checks, and `signoff/pending` is empty. Every project script passes in both revisions (scan, four-state reset, utilization, port-register skew, SLVT share, floorplan with power sources, cell list, spare groups and the pin comparison). Release 1.2 (`doc/release.rst`, tag `v1.2`) holds this layout. The RTL was frozen at commit c06f844. Four changes since, each with its reason, change the netlist: commit 01815bb rebuilt the key crossbar (runs a10 and a11), commit 0ad5daa selects the register read word where it lies, and commit f9a295d keeps each operand gather group and each read-back group a module of its own (run a15), so that the gathers do not collect the whole vector in one place, and commit befc018 frees every configuration drain claim at the apply, also in a stall, so that the vectors after a drain leave exactly 9 or 17 cycles after they were offered (Strawberry-MAU interface specification, section Latency; runs a27 and b13). Assertions added since change no logic, and the same commit holds them off in scan shift until the next logic reset.
 
 ## Targets and results
 
-Figures are from runs a28 (A) and b14 (B), sign-off after detailed routing and the ECO stage, unless named otherwise. Run a28's database is the same as run a27's.
+Figures are from runs a29 (A) and b15 (B), sign-off after detailed routing and the ECO stage, unless named otherwise.
 
-| target | specification | revision A (a28) | revision B (b14) |
+| target | specification | revision A (a29) | revision B (b15) |
 |---|---|---|---|
 | clock `clk`, setup | 1.0 ns at SS, 0.63 V, 100 C, OCV 5%, 30 ps uncertainty | +20.5 ps; +159.1 ps at TT | +21.3 ps; +165.0 ps at TT |
 | hold | met at every corner with 10 ps uncertainty | +10.0 ps at FF, +15.9 ps at TT, +23.7 ps at SS | +10.0 ps at FF, +17.6 ps at TT, +28.2 ps at SS |
@@ -27,11 +27,11 @@ Figures are from runs a28 (A) and b14 (B), sign-off after detailed routing and t
 | SLVT share | at most 32% of cells | 16.0% | 15.1% |
 | scan | full scan, 16 chains, chain 15 on `rp_clk` | 64 bits through all 16 chains of the final netlist, longest 737 flops | the same |
 | static IR drop | 3% per rail | 2.85% at 169.1 mW | 2.87% at 169.7 mW |
-| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.9% of tracks, run a27), zero violations at iteration 11; routing, DRC and LVS pass | zero overflow (28.5%, run b13), zero violations at iteration 8; pass |
+| routing layers | signals M1 to M7, power on M8 and M9 | zero overflow (26.9% of tracks), zero violations at iteration 11; routing, DRC and LVS pass | zero overflow (28.5%), zero violations at iteration 8; pass |
 | coverage | 90% of lines and branches | 100% and 100% | |
 | mutants | 85% and 70% caught | 100% and 85% caught, three control survivors that no output shows | |
 
-SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. A `make signoff` from a clean clone took 5:20:42 in runs a27 and b13 on a machine of the build kind (15 cores, 48 GB, 32 GB of swap): synthesis 3 minutes, both flows side by side (4.0 and 3.9 hours; detailed routing 84 and 77 minutes), both sign-off runs side by side (78 and 74 minutes, with `make -j2 views` beside them) and the scripts. The largest single process peaked at 22.1 GB and the machine's memory in use at 42.8 GB. Runs a28 and b14 ran only the ECO stage (about 45 minutes), finish and sign-off (about an hour) again.
+SRAM timing and power rest on the kit's typical-only views, so every figure that involves them is an estimate. A `make signoff` from a clean clone took 4:59:27 in runs a29 and b15 on a machine of the build kind (15 cores, 48 GB, 32 GB of swap): synthesis 3 minutes, both flows side by side (3:41 and 3:40; detailed routing 86 and 79 minutes), both sign-off runs side by side (74 and 73 minutes, with `make -j2 views` beside them) and the scripts. The largest single process peaked at 22.1 GB and the machine's memory in use at 46.2 GB.
 
 ## Release 1.2
 
@@ -39,7 +39,6 @@ Release 1.2 holds the configuration drain fix (RTL commit befc018) in both revis
 
 ## Open items and known weaknesses
 
-* Release 1.2's layout comes from a resumed `make signoff` that kept the routed databases of runs a27 and b13, whose stage inputs are unchanged by content. No `make signoff` of a clean clone has yet built the release commit from synthesis to sign-off in one run.
 * Release 1.1 keeps the drain fault: a configuration write applied in a stall cycle delays the vectors after it by one cycle, and vectors waiting in the input buffer at an apply by three.
 * The ECO divides a clock leaf after its timing repairs, so the repairs time that leaf as routed before the division; the later sessions time the extraction of the result and swap flavours on any path that then misses (none in run b14, whose setup and hold moved by 0.1 ps or less). A leaf is divided once: a part still over 60 ps would show only in sign-off.
 * The tree step does not hold its 25 um leaf cluster setting everywhere; in revision B one leaf's registers spread over 64 um (run b13), and only the ECO bounds such leaves' slew.
