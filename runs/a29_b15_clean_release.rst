@@ -126,4 +126,4 @@ After the flows ended, ``make -j2 views`` in the clone wrote both revisions' vie
 
 Every view file is the same as run a28's and b14's once the clone's path and the dates are set aside (the GDS compared record by record, the others line by line). ``make integration-report RUN="a29 and b15"`` wrote the integration notes' figures for this run; they are those of runs a28 and b14. The notes' Timing model section still gives the generator's moves on the databases of runs a25 and b12, which were not measured again.
 
-Not run: CI on the commit that adds this record, which changes documents only; CI passed on commit e20edaf, which this run built.
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of commit 8800e32, which adds this record and the documents that name it, in 19 minutes 3 seconds.
